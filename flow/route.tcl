@@ -71,7 +71,16 @@ check_placement -verbose
 # Signals and clocks stay on M7 and below, so M8 and M9 carry only power.
 # M1 holds the cell pins and rails and takes only pin access.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep the guides off M2 and M3
+# With 0.25 on every layer (the platform's figure), run R1 put 40% of M2's
+# capacity under guides, and its first detailed-routing pass left 38,733
+# violations, 25,800 of them on M2 (12,537 end-of-line keep-outs and 3,706
+# shorts, around the cell pins that M2 reaches) and 8,100 on M3. Lower
+# capacity there moves the longer connections up to M4 and above.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
 
 # Route globally
 # A run that leaves overflow stops here with the congestion summary, since
@@ -156,25 +165,18 @@ close $handle
 write_db $design_dir/6_1_global_route.odb
 puts "route: wrote $design_dir/6_1_global_route.odb"
 
-# Fill the rows
-# Fill goes in before detailed routing, so that the router sees the M1
-# shapes inside the decap cells and keeps its wires clear of them.
-set fill_masters {}
-foreach flavour $vt_flavours {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-step_done "fill"
-
 # Route in detail
+# The passes stop after a fixed count, so that the stage always ends with a
+# database: in run R1 the first pass alone took 80 minutes and the second
+# was stopped unfinished. The routing ECO takes up the violations that
+# are left, and sign-off's routing check judges the result.
+set drt_end_iteration 8
 file delete $reports_dir/route_drc.rpt
 set_thread_count $threads
 detailed_route \
   -output_drc $reports_dir/route_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter $drt_end_iteration \
   -verbose 1
 set_thread_count [expr {min($threads, 4)}]
 step_done "detailed route"
@@ -185,18 +187,40 @@ step_done "detailed route"
 check_antennas -report_file $reports_dir/route_antennas.txt
 
 # Count the routing violations
-if {![file exists $reports_dir/route_drc.rpt]} {
-  error "route: the router wrote no violation report"
+# The router's own count is checked against its report, which it writes
+# only when violations are left.
+set violations [detailed_route_num_drvs]
+if {[file exists $reports_dir/route_drc.rpt]} {
+  set reported 0
+  set handle [open $reports_dir/route_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr reported
+    }
+  }
+  close $handle
+  if {$reported != $violations} {
+    error "route: the router counts $violations violations and its report $reported"
+  }
+} elseif {$violations > 0} {
+  error "route: the router counts $violations violations and wrote no report"
 }
-set violations 0
-set handle [open $reports_dir/route_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+puts "route: $violations routing violations left"
+
+# Fill the rows
+# Fill goes in after detailed routing, as in the platform's stock flow. In
+# run R1 it went in before, and its 189,546 filler and decap cells were 60%
+# of the instances that the router read. The decap cells' M1 shapes lie
+# inside their own outline, clear of the neighbours' pins.
+set fill_masters {}
+foreach flavour $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavour
   }
 }
-close $handle
-puts "route: $violations routing violations left"
+filler_placement $fill_masters
+check_placement -verbose
+step_done "fill"
 
 # Connect the supply pins of new cells
 global_connect
