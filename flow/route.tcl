@@ -210,11 +210,13 @@ puts "route: $violations routing violations left"
 # Fill the rows
 # Fill goes in after detailed routing, as in the platform's stock flow. In
 # run R1 it went in before, and its 189,546 filler and decap cells were 60%
-# of the instances that the router read. The decap cells' M1 shapes lie
-# inside their own outline, clear of the neighbours' pins.
+# of the instances that the router read. Only the filler cells are used:
+# they hold no M1 shape but the rails, while a decap cell's M1 shapes placed
+# after routing can break spacing to the router's M1 patches beside it. The
+# block has no decap cells (listed in the README as an open item).
 set fill_masters {}
 foreach flavour $vt_flavours {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach name {FILLER FILLERxp5} {
     lappend fill_masters ${name}_ASAP7_75t_$flavour
   }
 }
