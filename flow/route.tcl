@@ -75,39 +75,44 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Keep the guides off M2 and M3
 # With 0.25 on every layer (the platform's figure), run R1 put 40% of M2's
 # capacity under guides, and its first detailed-routing pass left 38,733
-# violations, 25,800 of them on M2 (12,537 end-of-line keep-outs and 3,706
-# shorts, around the cell pins that M2 reaches) and 8,100 on M3. Lower
-# capacity there moves the longer connections up to M4 and above.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.4
+# violations, 25,800 of them on M2 (end-of-line keep-outs and shorts around
+# the cell pins) and 8,100 on M3. Run R2 took 0.55 on M2 and 0.4 on M3 with
+# 0.25 above: global routing needed 26 extra passes and the incremental
+# route after repair overflowed. With 0.15 above, M2 at 0.45 and M3 at 0.3,
+# global routing ended in 11 minutes with no overflow, 21% less M2 demand
+# than R1 and 3% less wire.
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+
+# Stop on overflow
+# The router writes one marker into its congestion report for each
+# overflowing region. A run that leaves overflow stops with the database
+# saved, since detailed routing would not close it.
+proc check_overflow {congestion_file} {
+  set markers 0
+  if {[file exists $congestion_file]} {
+    set handle [open $congestion_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $handle
+  }
+  if {$markers > 0} {
+    write_db $::design_dir/6_1_global_route_failed.odb
+    error "route: global routing left $markers overflowing regions, see $congestion_file"
+  }
+  puts "route: no overflow in [file tail $congestion_file]"
+}
 
 # Route globally
-# A run that leaves overflow stops here with the congestion summary, since
-# detailed routing would not close it.
 set congestion_file $reports_dir/route_congestion.rpt
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion -verbose
 step_done "global route"
-
-# Check the overflow
-# The router writes one marker into the congestion report for each
-# overflowing region.
-set markers 0
-if {[file exists $congestion_file]} {
-  set handle [open $congestion_file]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $handle
-}
-if {$markers > 0} {
-  write_db $design_dir/6_1_global_route_failed.odb
-  error "route: global routing left $markers overflowing regions, see $congestion_file"
-}
-puts "route: global routing has no overflow"
+check_overflow $congestion_file
 
 # Time the global routes
 set_propagated_clock [all_clocks]
@@ -123,7 +128,9 @@ report_corner_slacks "global route" $reports_dir/route_timing.txt
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+file delete $reports_dir/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/route_congestion_repair.rpt
+check_overflow $reports_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 # Work on the worst tenth of the failing endpoints only. A full pass at
 # global route ran over half an hour here without moving the worst slack.
@@ -132,7 +139,9 @@ repair_timing -setup -repair_tns 10 -verbose
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+file delete $reports_dir/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/route_congestion_repair.rpt
+check_overflow $reports_dir/route_congestion_repair.rpt
 check_placement -verbose
 step_done "repair at global route"
 
@@ -170,7 +179,7 @@ puts "route: wrote $design_dir/6_1_global_route.odb"
 # database: in run R1 the first pass alone took 80 minutes and the second
 # was stopped unfinished. The routing ECO takes up the violations that
 # are left, and sign-off's routing check judges the result.
-set drt_end_iteration 8
+set drt_end_iteration 5
 file delete $reports_dir/route_drc.rpt
 set_thread_count $threads
 detailed_route \
