@@ -57,16 +57,26 @@ proc report_corner_slacks {title file} {
   close $handle
 }
 
-# Extract the routed parasitics
-# The cuts take the platform's resistances, as in the final extraction.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routed parasitics in a session of its own
+# Extraction drops the router's patches from the database in memory, and
+# this session writes the database again after the ECO.
 set spef_file $design_dir/6_eco_start.spef
-write_spef $spef_file
+set extract_script $design_dir/6_eco_extract.tcl
+set handle [open $extract_script w]
+puts $handle "read_db $design_dir/6_route.odb"
+puts $handle "set tech \[ord::get_db_tech\]"
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  puts $handle "\[\$tech findLayer $layer\] setResistance $ohms"
+}
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $handle "write_spef $spef_file"
+close $handle
+file delete $spef_file
+exec openroad -exit -no_init -no_splash -threads [expr {min($threads, 4)}] $extract_script > $design_dir/6_eco_extract.log 2>@1
+if {![file exists $spef_file]} {
+  error "eco: no parasitics were extracted, see $design_dir/6_eco_extract.log"
+}
 foreach corner {SS FF} {
   read_spef -corner $corner $spef_file
 }
@@ -117,41 +127,39 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/eco_congestion.rpt
 step_done "incremental global route"
 
 # Route the changed nets in detail
-set fill_masters {}
-foreach flavour $vt_flavours {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
+# The passes stop after a fixed count, as in the routing stage.
 file delete $reports_dir/eco_drc.rpt
 set_thread_count $threads
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter 5 \
   -verbose 1
 set_thread_count [expr {min($threads, 4)}]
-global_connect
 step_done "detailed route"
 
 # Count the routing violations
-if {![file exists $reports_dir/eco_drc.rpt]} {
-  error "eco: the router wrote no violation report"
+set violations [detailed_route_num_drvs]
+if {$violations > 0 && ![file exists $reports_dir/eco_drc.rpt]} {
+  error "eco: the router counts $violations violations and wrote no report"
 }
-set violations 0
-set handle [open $reports_dir/eco_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+puts "eco: $violations routing violations left"
+
+# Fill the rows and connect the supplies
+# Filler cells only, after routing, as in the routing stage.
+set fill_masters {}
+foreach flavour $vt_flavours {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavour
   }
 }
-close $handle
-puts "eco: $violations routing violations left"
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
 set handle [open $reports_dir/eco_timing.txt a]
 puts $handle "$changed_cells cells changed, [dict size $changed_nets] nets routed again, $violations routing violations left"
 close $handle
