@@ -110,3 +110,13 @@ the ``func`` mode, TNS its total, hold the worst hold slack at FF.
      - -
      - -
      - ``c1_ci.rst``
+   * - X3
+     - c10b541 with ``runs/x3_synth_cts.diff``
+     - clock tree, trial of the register-keeping synthesis and a lower tree
+     - +1.7 (after the tree)
+     - 0
+     - -10.0 (FF, after the tree)
+     - -
+     - -
+     - 103,977 cells (synthesis)
+     - ``x3_synth_and_tree.rst``
