@@ -18,16 +18,21 @@ detailed routing, so no routed picture exists yet.
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. The first full run, R1, built the design through the clock
-tree and global routing. Its detailed routing ended its first pass with
-38,733 violations, mostly on M2, and could not finish in the time left, so no
-`make signoff` run has completed yet. `signoff/pending` lists every check
-that needs the routed database, with R1's figure where one exists.
+command counts. Run R1 built the design through the clock tree and global
+routing, and its detailed routing was stopped after the first pass. Run R2
+took R1's clock-tree database into routing with the guides kept off M2 and
+M3 and fill moved after detailed routing. Its global routing has no overflow
+and setup at SS is within 4.8 ps after repair. Its detailed routing ran its
+first pass in 51 minutes with 34,061 violations, and continues for at most
+five passes. `signoff/pending` lists every check that needs the routed
+database, with the latest figure where one exists.
 
 ## Targets and measured results
 
 Figures come from run R1 (the stage inputs of commit 24dd20c, built with
-`make gds views THREADS=8`) unless the last column names another run.
+`make gds views THREADS=8`) or run R2 (R1's databases through the clock
+tree, routed with the stage inputs of commit 1e85cf6), as the last column
+says.
 `runs/README.rst` has the run table and a record of each run that decided
 something.
 
@@ -47,7 +52,7 @@ something.
 | scan shift through every chain | every chain flushes | 8 of 8 chains on the placed netlist | R1 placed database |
 | bench on the synthesized and placed netlists | every run passes from four starts | 20 of 20 | R1 placed netlist |
 | RTL comparison (`rtl`) | every point proved | outputs and macro inputs proved; random runs differ in cycle 0 (design review case 3.7) | R1 placed netlist |
-| setup and hold at SS and FF, routed, both modes | no negative slack | not routed; at global route -37.3 ps setup at SS and -62.9 ps hold at FF | R1 |
+| setup and hold at SS and FF, routed, both modes | no negative slack | at global route after repair -4.8 ps setup at SS and -67.5 ps hold at FF | R2 |
 | static IR drop | 3% per rail | not run (no routed database) | R1 |
 | DRC, LVS | no violation | not run (no routed database) | R1 |
 | window read path wire | at most 100 um routed | not routed yet; 344.6 um by placement, a listed miss | R1 |
@@ -85,13 +90,17 @@ Closed:
   (all eight chains flush on the R1 placed netlist)
 - the clock trees of R1: SRAM clock pins on the register tree, port registers
   within 33.1 ps of the mean arrival at SS and FF
-- global routing of R1 on M2 to M7 with no overflow (1,417,698 um)
+- global routing of R2 on M2 to M7 with no overflow (1,378,945 um, 12.6
+  minutes), with setup at SS within 4.8 ps after repair
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- detailed routing: R1 ended its first pass with 38,733 violations, two thirds
-  on M2, and needed 47 GB; the next run raises the global-route adjustment of
-  M2 and M3 and cuts the hold buffers. The final views, the GDS and the first
-  `make signoff` run follow it
+- detailed routing: R1 ended its first pass with 38,733 violations and R2
+  with 34,061, two thirds on M2 both times (end-of-line keep-outs around the
+  cell pins). The pass needs about 47 GB at 12 threads. The final views, the
+  GDS and the first `make signoff` run follow it
+- no decap cells: fill uses filler cells only, placed after detailed routing,
+  because decap cells placed there can break spacing to the router's M1
+  patches
 - hold at the ports and on the scan paths: the tree's insertion delay of about
   610 ps makes every input need about 120 ps of delay cells at SS (design
   review case 3.5); the routed ECO stage (`make eco`) exists but has not run
