@@ -120,3 +120,13 @@ the ``func`` mode, TNS its total, hold the worst hold slack at FF.
      - -
      - 103,977 cells (synthesis)
      - ``x3_synth_and_tree.rst``
+   * - R2
+     - 1e85cf6 (R1's databases through the tree)
+     - detailed routing, in progress
+     - -4.8 (global route)
+     - -0.01
+     - -67.5 (FF, global route)
+     - none
+     - 34,061 after the first pass
+     - 13,362 (synthesis)
+     - ``r2_routed_signoff.rst``

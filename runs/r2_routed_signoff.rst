@@ -1,0 +1,99 @@
+==========================
+R2: first routed sign-off
+==========================
+
+Run R2 took the clock-tree database of run R1 into routing with new routing
+settings, and then through the final views, the GDS and ``make signoff``.
+The stages up to the clock tree were not run again: the outline that commit
+4392c95 fixed in ``flow/floorplan.tcl`` gives a floorplan database that is
+byte for byte R1's, so the content digests of every later stage still
+matched.
+
+Global route
+============
+
+R1's first detailed-routing pass had left 38,733 violations, 25,800 of them
+on M2, with 40% of M2's capacity under guides and the 189,546 fill cells
+among the instances the router read. The first attempt of R2 raised the
+layer adjustment to 0.55 on M2 and 0.4 on M3 with 0.25 above. Global routing
+then needed 26 extra passes (32 minutes), and the incremental route after
+``repair_design`` stopped:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 26/50
+   [INFO GRT-0303] Global routing runtime = 00:31:42
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A probe on the same tree database with 0.45 on M2, 0.3 on M3 and 0.15 above
+routed in 11 minutes with no overflow, and the stage took those figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1 (0.25 on M2 to M7)
+     - R2 attempt 1 (0.55, 0.4, 0.25)
+     - R2 (0.45, 0.3, 0.15)
+   * - M2 demand (usage)
+     - 500,124 (40.2%)
+     - 333,589 (48.3%)
+     - 394,352 (44.2%)
+   * - M3 demand (usage)
+     - 598,808 (35.8%)
+     - 527,682 (41.2%)
+     - 552,090 (35.9%)
+   * - wire length
+     - 1,417,698 um
+     - 1,509,210 um
+     - 1,378,945 um
+   * - global route time
+     - 17 min
+     - 32 min
+     - 12.6 min
+   * - SS setup before repair, worst / total
+     - -431.8 ps / -118.8 ns
+     - -401.5 ps / -137.7 ns
+     - -199.4 ps / -30.1 ns
+
+Repair at global route
+======================
+
+.. code-block:: text
+
+   route: global route                   758 s
+   route:   SS  setup  worst   -199.4 ps  total     -30137.0 ps
+   route:   FF  hold   worst    -67.5 ps  total     -44562.1 ps
+   [INFO RSZ-0038] Inserted 436 buffers in 266 nets.
+   route: repair at global route        1055 s
+   route:   SS  setup  worst     -4.8 ps  total         -6.2 ps
+   route:   FF  hold   worst    -67.5 ps  total     -44932.1 ps
+   route: 118866 cells, 7150 SLVT (6.0%)
+
+Setup at global route came within 5 ps (R1: -37.3 ps). The limiting paths
+run from the row buffers' SRAM outputs to the fetch registers. Hold at FF
+stays at -67.5 ps, as after the tree, because the stage repairs no hold.
+
+Detailed route
+==============
+
+Fill now goes in after detailed routing, so the router read 125,961
+components where R1's read 316,095. The first pass at 12 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34061.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   1760      0    309      0    239
+   Metal Spacing      331      0    767      0   2091      0    917
+   Recheck             11      0   4199      0   2704      0    996
+   Short                0      2   2280     72    678     24    919
+   eolKeepOut           0      0  10812      0   1104      0   1539
+   [INFO DRT-0267] cpu time = 08:39:11, elapsed time = 00:51:11, memory = 44850.59 (MB), peak = 47684.90 (MB)
+
+The first pass left 12% fewer violations than R1's, and M2 still holds two
+thirds of them. Fewer guides on M2 did not cure them, so they come from pin
+access between dense cells rather than from the global routes. The pass
+needed the same 47 GB as in R1, so the fill cells did not cause the memory
+use either.
