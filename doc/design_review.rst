@@ -228,8 +228,15 @@ timing" is static timing of the placed design at the slow corner.
        delay too. Repair after the tree inserted 11,475 hold buffers and
        still left hold misses (-46.4 ps at FF).
      - high
-     - Open. A lower tree (fewer balancing stages at the root, M5 trunks)
-       reduces both the derated skew and the hold buffers.
+     - Open. Trial X3 lowered the mean insertion to 467 ps at SS by
+       cloning the largest clock gate, clustering the gates over at most
+       50 um and dropping the builder's delay chain. Its repair closed hold
+       to -10 ps at FF, but with 17,674 hold buffers, 12,425 of them on scan
+       inputs. The chains are stitched by location before the tree exists,
+       so neighbours in a chain often hang on different clock gates or
+       leaves and share little of the clock path. Stitching again by clock
+       leaf after the tree would remove most scan hold paths. This is
+       reasoned from the X3 counts and has not been built.
      - routed timing
    * - 3.6
      - The window read path is long. Each tap selects its two columns from
@@ -255,7 +262,9 @@ timing" is static timing of the placed design at the slow corner.
        attribute on each flop after ``proc``, ``opt -noff``, ``wreduce``
        without flops, memories mapped without widening) passed the
        comparison with only ``through_bus.stage_b`` listed, on a netlist of
-       103,977 cells (3.6% more). No layout has been run on it yet.
+       103,977 cells (3.6% more). Trial X3 placed it and built the tree
+       on it, and ``rtl``, ``equiv`` and ``structure`` passed on that tree
+       database. No routing has run on it yet.
      - sign-off ``rtl``
    * - 3.8
      - The scan shift simulation runs in Verilator, which has two states, so
