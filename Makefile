@@ -68,7 +68,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts route eco final views gds count12 cases test clean check-floorplan \
+.PHONY: synth floorplan pdn place cts route eco final sta views gds count12 cases test clean check-floorplan \
   check-floorplan-selftest check-final picture routed-picture early signoff-function reset-x model-test \
   scan-shift scan-shift-selftest signoff ci
 
@@ -108,10 +108,13 @@ eco: route
 	$(call run_stage,$(DESIGN_DIR)/6_eco.odb,$(ECO_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS),$(DESIGN_DIR)/6_eco.log,\
 	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl)
 
-# Final database, netlist, parasitics and the timing of each mode
+# Final database, netlist and parasitics
 final: $(if $(filter 1,$(ECO)),eco,route)
 	$(call run_stage,$(DESIGN_DIR)/6_final.odb,$(FINAL_INPUTS),ROUTED_DB=$(ROUTED_DB),$(DESIGN_DIR)/6_final.log,\
 	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) ROUTED_DB=$(ROUTED_DB) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/final.tcl)
+
+# Final timing of each mode
+sta: final
 	$(call run_stage,$(DESIGN_DIR)/6_final_func.sdc,$(STA_INPUTS) constraints/func.sdc,MODE=func,$(DESIGN_DIR)/6_final_func.log,\
 	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) MODE=func $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/sta.tcl)
 	$(call run_stage,$(DESIGN_DIR)/6_final_shift.sdc,$(STA_INPUTS) constraints/shift.sdc,MODE=shift,$(DESIGN_DIR)/6_final_shift.log,\
@@ -190,13 +193,15 @@ scan-shift-selftest: final
 
 # Whole sign-off from the sources to GDS, both modes, and the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: gds views
+signoff: gds views sta
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory scan-shift-selftest || failed="$$failed scan-shift-selftest"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
+	wait $$signoff_job || failed="$$failed signoff"; \
+	cat $(BUILD)/signoff_run.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 

@@ -154,7 +154,8 @@ and reports, and is redone only when the content of its inputs changes.
 | clock trees and repair | `cts` | `5_cts.odb` |
 | global route, repair, fill, detailed route | `route` | `6_route.odb` |
 | routed timing ECO | `eco` | `6_eco.odb` |
-| final database, netlist, parasitics, timing of both modes | `final` | `6_final.odb`, `6_final.v`, `6_final_*.spef` |
+| final database, netlist, parasitics | `final` | `6_final.odb`, `6_final.v`, `6_final_*.spef` |
+| final timing of both modes | `sta` | `6_final_func.sdc`, `6_final_shift.sdc`, `reports/final_*.txt` |
 | timing models and abstract, one session a corner | `views` | `caelum_dcf_SS.lib`, `caelum_dcf_FF.lib`, `caelum_dcf.lef` |
 | GDS | `gds` | `6_final.gds` |
 
