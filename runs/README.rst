@@ -122,11 +122,11 @@ the ``func`` mode, TNS its total, hold the worst hold slack at FF.
      - ``x3_synth_and_tree.rst``
    * - R2
      - 1e85cf6 (R1's databases through the tree)
-     - detailed routing, in progress
+     - detailed routing (six passes), final views, GDS, ``make signoff``
      - -4.8 (global route)
      - -0.01
      - -67.5 (FF, global route)
      - none
-     - 34,061 after the first pass
+     - 11 router violations after six passes
      - 13,362 (synthesis)
      - ``r2_routed_signoff.rst``

@@ -97,3 +97,41 @@ thirds of them. Fewer guides on M2 did not cure them, so they come from pin
 access between dense cells rather than from the global routes. The pass
 needed the same 47 GB as in R1, so the fill cells did not cause the memory
 use either.
+
+The stage then ran its remaining passes (the cap of 5 gives passes 0 to 5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations left
+     - elapsed
+   * - 0
+     - 34,061
+     - 51 min
+   * - 1
+     - 5,983
+     - 71 min
+   * - 2
+     - 4,748
+     - 52 min
+   * - 3
+     - 299
+     - 52 min
+   * - 4
+     - 16
+     - 25 min
+   * - 5
+     - 11 (10 metal spacing, 1 cut spacing)
+     - 28 min
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 39:36:07, elapsed time = 04:39:05, memory = 42534.32 (MB), peak = 47741.48 (MB)
+   route: detailed route               17497 s
+   route: 11 routing violations left
+   route: fill                           127 s
+
+The memory stayed near 47 GB with up to 8 GB in swap from the second pass
+on, which slowed the long passes. The 11 violations are left to the routed
+ECO and to sign-off's routing check.
