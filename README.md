@@ -18,14 +18,18 @@ detailed routing, so no routed picture exists yet.
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. Run R1 built the design through the clock tree and global
-routing, and its detailed routing was stopped after the first pass. Run R2
-took R1's clock-tree database into routing with the guides kept off M2 and
-M3 and fill moved after detailed routing. Its global routing has no overflow
-and setup at SS is within 4.8 ps after repair. Its detailed routing ran its
-first pass in 51 minutes with 34,061 violations, and continues for at most
-five passes. `signoff/pending` lists every check that needs the routed
-database, with the latest figure where one exists.
+command counts. Run R2 took R1's clock-tree database through routing, the
+final views and the GDS, and `make signoff` was started on that GDS.
+Detailed routing ended after six passes with 11 spacing violations (from
+34,061 after the first pass). The routed timing misses setup at SS by
+80.2 ps and hold at FF by 70.9 ps in the `func` mode, since hold is
+repaired only by the routed ECO, which has not run. `signoff/pending` lists
+every check that R2 misses, with its figure.
+
+![Routed layout](doc/images/routed.png)
+
+The routed picture is drawn from R2's GDS by `make routed-picture`. The
+SRAM macros have no layout in the kit and show as outlines.
 
 ## Targets and measured results
 
@@ -52,9 +56,10 @@ something.
 | scan shift through every chain | every chain flushes | 8 of 8 chains on the placed netlist | R1 placed database |
 | bench on the synthesized and placed netlists | every run passes from four starts | 20 of 20 | R1 placed netlist |
 | RTL comparison (`rtl`) | every point proved | outputs and macro inputs proved; random runs differ in cycle 0 (design review case 3.7) | R1 placed netlist |
-| setup and hold at SS and FF, routed, both modes | no negative slack | at global route after repair -4.8 ps setup at SS and -67.5 ps hold at FF | R2 |
-| static IR drop | 3% per rail | not run (no routed database) | R1 |
-| DRC, LVS | no violation | not run (no routed database) | R1 |
+| setup and hold at SS and FF, routed, both modes | no negative slack | `func`: setup -80.2 ps at SS (TNS -3.2 ns), hold -70.9 ps at FF (TNS -55.2 ns), by the flow's own timing of the extracted layout | R2 |
+| static IR drop | 3% per rail | see `runs/r2_routed_signoff.rst` | R2 |
+| router violations after detailed routing | none | 11 (10 metal spacing, 1 cut spacing) | R2 |
+| DRC, LVS | no violation | see `runs/r2_routed_signoff.rst` | R2 |
 | window read path wire | at most 100 um routed | not routed yet; 344.6 um by placement, a listed miss | R1 |
 
 The design is one level, so sign-off's flat timing of the routed block is its
@@ -94,10 +99,12 @@ Closed:
   minutes), with setup at SS within 4.8 ps after repair
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- detailed routing: R1 ended its first pass with 38,733 violations and R2
-  with 34,061, two thirds on M2 both times (end-of-line keep-outs around the
-  cell pins). The pass needs about 47 GB at 12 threads. The final views, the
-  GDS and the first `make signoff` run follow it
+- detailed routing: R2 ended its six passes with 11 spacing violations (R1
+  was stopped after its first pass with 38,733). The passes took 4 h 39 min
+  at 12 threads and about 47 GB, so a full run does not fit in one working
+  session. The routed ECO (`make eco`) is to remove them with the hold misses
+- routed timing: setup misses by 80.2 ps at SS, where global route estimated
+  4.8 ps
 - no decap cells: fill uses filler cells only, placed after detailed routing,
   because decap cells placed there can break spacing to the router's M1
   patches
