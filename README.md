@@ -53,14 +53,15 @@ something.
 | outline | about 1.6:1, long edges north and south | die 310.878 x 196.560 um (1.58:1) | R1 |
 | SLVT share | at most 32% of cells | 6.7% of placed cells, 5.9% after the tree | R1 |
 | port registers against the mean clock arrival | within 5% of the period (44.5 ps) | 33.1 ps at FF, 29.2 ps at SS | R1, after the tree |
-| scan shift through every chain | every chain flushes | 8 of 8 chains on the placed netlist | R1 placed database |
-| bench on the synthesized and placed netlists | every run passes from four starts | 20 of 20 | R1 placed netlist |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist | R2 |
+| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 20 of 20 | R2, `make signoff` |
 | RTL comparison (`rtl`) | every point proved | outputs and macro inputs proved; random runs differ in cycle 0 (design review case 3.7) | R1 placed netlist |
 | setup and hold at SS and FF, routed, both modes | no negative slack | `func`: setup -80.2 ps at SS (TNS -3.2 ns), hold -70.9 ps at FF (TNS -55.2 ns), by the flow's own timing of the extracted layout | R2 |
 | static IR drop | 3% per rail | see `runs/r2_routed_signoff.rst` | R2 |
 | router violations after detailed routing | none | 11 (10 metal spacing, 1 cut spacing) | R2 |
-| DRC, LVS | no violation | see `runs/r2_routed_signoff.rst` | R2 |
-| window read path wire | at most 100 um routed | not routed yet; 344.6 um by placement, a listed miss | R1 |
+| LVS (`lvs`) | no open, short or port miss | pass, 7 of 7 items | R2, `make signoff` |
+| DRC (`drc`) | no violation | see `runs/r2_routed_signoff.rst` | R2 |
+| window read path wire | at most 100 um routed | 451.8 um routed, 510 of 512 over 100 um, a listed miss | R2 |
 
 The design is one level, so sign-off's flat timing of the routed block is its
 only timing, and no separate flat-timing script exists.
