@@ -135,3 +135,32 @@ The stage then ran its remaining passes (the cap of 5 gives passes 0 to 5):
 The memory stayed near 47 GB with up to 8 GB in swap from the second pass
 on, which slowed the long passes. The 11 violations are left to the routed
 ECO and to sign-off's routing check.
+
+Final timing and the project's checks
+=====================================
+
+``make -j4 signoff THREADS=12 ROUTE_THREADS=12 SIGNOFF_ARGS=--record`` built
+the final database (173 s), the GDS (48 s), the views and the final timing
+from R2's routed database, then ran ``signoff run`` beside the project's own
+checks. The flow's timing of the extracted layout in the ``func`` mode:
+
+.. code-block:: text
+
+   sta: func  SS  setup  worst    -80.2 ps  total      -3232.2 ps
+   sta: func  SS  hold   worst    -74.3 ps  total     -38918.4 ps
+   sta: func  FF  setup  worst    160.1 ps  total          0.0 ps
+   sta: func  FF  hold   worst    -70.9 ps  total     -55243.2 ps
+
+Setup lost 75 ps from the global-route estimate, and hold is as it was
+after the tree, because no stage after the tree repairs it.
+
+.. code-block:: text
+
+   check_scan_shift: PASS in 265 s
+   check_scan_shift: self-test PASS, the broken copy fails on chains 2 5 in 286 s
+   check_floorplan: pass SLVT share 6.0% of 118866 standard cells (limit 32%)
+   check_floorplan: pass utilization 50.0% of the core
+   check_floorplan: FAIL 512 window read paths, longest 451.8 um of routed wire, 510 over 100 um (listed miss)
+
+The reset check passed its three runs. The window read paths are a listed
+miss (design review case 3.6).
