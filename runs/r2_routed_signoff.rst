@@ -164,3 +164,37 @@ after the tree, because no stage after the tree repairs it.
 
 The reset check passed its three runs. The window read paths are a listed
 miss (design review case 3.6).
+
+Sign-off
+========
+
+The lines of ``signoff run`` that had come out when this record was written
+(``build/signoff_run.log``, notes left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  size         2 of 2 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        14 of 14 items passed, 207 s
+   PASS  equiv        6 of 6 items passed, 264 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  gatesim      20 of 20 items passed, 655 s
+   PASS  lvs          7 of 7 items passed, 995 s
+   PASS  placement    4 of 4 items passed, 1070 s
+   PASS  mutants      2 of 2 items passed, 1115 s
+   OPEN  rtl          6 of 7 items passed, 1577 s
+           fail random: 903 differences from the RTL in 64 random runs of 20000 cycles: read_path_left.generator.x_carry in cycle 0, ...
+   PASS  crossings    7 of 7 items passed, 1581 s
+   FAIL  drc          3 of 4 items passed, 1764 s
+           fail pending/*: nothing fails under the pending row caelum_dcf:drc: remove the row
+
+The DRC deck found no marker on its windows, so the only failure of
+``drc`` was the pending row, which was set before the run on the
+expectation that the 11 router violations would show; it is removed. The
+routing, power, IR drop and timing checks, and so the verdict, had not
+reported when this record was committed. The mutants check passed its bars
+with six survivors noted (17, 23, 28, 34, 95 and 97), which have no better
+test yet.

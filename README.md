@@ -19,12 +19,16 @@ detailed routing, so no routed picture exists yet.
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
 command counts. Run R2 took R1's clock-tree database through routing, the
-final views and the GDS, and `make signoff` was started on that GDS.
-Detailed routing ended after six passes with 11 spacing violations (from
-34,061 after the first pass). The routed timing misses setup at SS by
-80.2 ps and hold at FF by 70.9 ps in the `func` mode, since hold is
-repaired only by the routed ECO, which has not run. `signoff/pending` lists
-every check that R2 misses, with its figure.
+final views and the GDS, and `make signoff` ran on that GDS. At the time of
+this commit its `signoff run` had passed lock, design, size, structure,
+bench, equiv, coverage, gatesim, lvs, placement, mutants and crossings, and
+found no DRC marker. `rtl` is open as listed. The routing, power, IR drop
+and timing checks had not yet reported, so R2 has no verdict here. The
+project's own checks passed, except the window read paths (a listed miss).
+Detailed routing ended after six passes with 11 spacing violations. The
+flow's routed timing misses setup at SS by 80.2 ps and hold at FF by
+70.9 ps in the `func` mode, since hold is repaired only by the routed ECO,
+which has not run.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -55,12 +59,12 @@ something.
 | port registers against the mean clock arrival | within 5% of the period (44.5 ps) | 33.1 ps at FF, 29.2 ps at SS | R1, after the tree |
 | scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist | R2 |
 | bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 20 of 20 | R2, `make signoff` |
-| RTL comparison (`rtl`) | every point proved | outputs and macro inputs proved; random runs differ in cycle 0 (design review case 3.7) | R1 placed netlist |
+| RTL comparison (`rtl`) | every point proved | 6 of 7 items; 903 differences in cycle 0 of the random runs, from merged registers (design review case 3.7) | R2, `make signoff` |
 | setup and hold at SS and FF, routed, both modes | no negative slack | `func`: setup -80.2 ps at SS (TNS -3.2 ns), hold -70.9 ps at FF (TNS -55.2 ns), by the flow's own timing of the extracted layout | R2 |
 | static IR drop | 3% per rail | see `runs/r2_routed_signoff.rst` | R2 |
 | router violations after detailed routing | none | 11 (10 metal spacing, 1 cut spacing) | R2 |
 | LVS (`lvs`) | no open, short or port miss | pass, 7 of 7 items | R2, `make signoff` |
-| DRC (`drc`) | no violation | see `runs/r2_routed_signoff.rst` | R2 |
+| DRC (`drc`) | no violation | no marker on the deck's windows (the check failed only on its then-listed pending row) | R2, `make signoff` |
 | window read path wire | at most 100 um routed | 451.8 um routed, 510 of 512 over 100 um, a listed miss | R2 |
 
 The design is one level, so sign-off's flat timing of the routed block is its
