@@ -30,7 +30,7 @@ CTS_INPUTS := flow/cts.tcl flow/hold_chains.tcl flow/scan_restitch.tcl $(FLOW_CO
 GLOBAL_ROUTE_INPUTS := flow/route_global.tcl flow/hold_chains.tcl $(FLOW_COMMON) $(DESIGN_DIR)/5_cts.odb
 ROUTE_INPUTS := flow/route_detail.tcl flow/settings.tcl $(DESIGN_DIR)/6_1_global_route.odb
 ECO_INPUTS := flow/eco.tcl flow/hold_chains.tcl $(FLOW_COMMON) $(DESIGN_DIR)/6_route.odb
-ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/settings.tcl $(DESIGN_DIR)/6_eco_grt.odb $(DESIGN_DIR)/6_eco_cells.txt
+ECO_ROUTE_INPUTS := flow/eco_route.sh flow/eco_check.tcl flow/eco_route.tcl flow/settings.tcl $(DESIGN_DIR)/6_eco_grt.odb $(DESIGN_DIR)/6_eco_cells.txt
 # The final stage takes the ECO's database only with ECO=1
 ECO ?= 0
 ROUTED_DB := $(if $(filter 1,$(ECO)),6_eco.odb,6_route.odb)
@@ -128,7 +128,7 @@ eco-repair: route
 # Detailed routing of the ECO
 eco: eco-repair
 	$(call run_stage,$(DESIGN_DIR)/6_eco.odb,$(ECO_ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS),$(DESIGN_DIR)/6_eco.log,\
-	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl)
+	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) flow/eco_route.sh)
 
 # Final database, netlist and parasitics
 final: $(if $(filter 1,$(ECO)),eco,route)

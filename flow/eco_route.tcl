@@ -18,64 +18,91 @@ proc step_done {name} {
   set ::step_start $now
 }
 
-proc signal_net {net} {
-  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}}]
+# Signal and clock nets; the supplies keep their special wires
+proc routed_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
 
-# Route the neighbours' nets again too
-# In run R3 the router stopped in its third pass with DRT-1231 (a pin
-# without an access point) on the scan enable of a flop beside a new delay
-# cell, whose net the ECO had not touched. Every signal net of a cell that
-# abuts or faces a new, resized or moved cell loses its wires here, so that
-# its pins get access points in the first pass.
-set halo_x 1080
-set halo_y 300
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [[$inst getMaster] isBlock]} {
+# Route the nets of the layout's own violations again too
+# The routing stage leaves violations after its last pass (R17: 83, most on
+# the right planner's entry clock nets, and 10 of them shorts by sign-off's
+# LVS). The router's checker reads them on the database as the repair
+# step left it (flow/eco_check.tcl, in a session of its own), and every
+# signal or clock net that a marker names loses its wires, so that the
+# ECO's route takes them up with the changed nets.
+set check_file $reports_dir/eco_check_before.rpt
+if {![file exists $check_file]} {
+  error "eco_route: no report of the router's checker, $check_file"
+}
+set marker_nets [dict create]
+set markers 0
+set handle [open $check_file]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
     continue
   }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set changed_cells {}
-set handle [open $design_dir/6_eco_cells.txt]
-foreach name [split [string trim [read $handle]] "\n"] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco_route: changed cell $name is not in the database"
-  }
-  lappend changed_cells $inst
-}
-close $handle
-set halo_nets [dict create]
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo_x}]
-  set x1 [expr {[$box xMax] + $halo_x}]
-  foreach y [dict keys $rows] {
-    if {$y < [$box yMin] - $halo_y || $y > [$box yMin] + $halo_y} {
+  # Names keep their backslashes, so the line is split as text, not as a list.
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![string match "net:*" $source]} {
       continue
     }
-    foreach entry [dict get $rows $y] {
-      lassign $entry left right other
-      if {$right < $x0 || $left > $x1} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net] && [$net getWire] ne "NULL"} {
-          dict set halo_nets [$net getName] $net
-        }
-      }
+    set net [$block findNet [string range $source 4 end]]
+    if {$net eq "NULL"} {
+      error "eco_route: marker source $source is not a net of the database"
+    }
+    if {[routed_net $net]} {
+      dict set marker_nets [$net getName] $net
     }
   }
 }
-dict for {name net} $halo_nets {
-  odb::dbWire_destroy [$net getWire]
+close $handle
+puts "eco_route: $markers violations on the database before the ECO's route, [dict size $marker_nets] of their nets routed again"
+step_done "check before route"
+
+# Route the nets of pins without an access point again too
+# The router computes access points only for the pins of nets that it
+# routes, and a later pass that rips up a kept net beside a changed cell can
+# stop on one of its pins with DRT-1231 (R3, R17). flow/eco_route.sh then
+# names each such pin in ECO_PINS_FILE and runs this script again; their
+# nets lose their wires here.
+set pin_nets [dict create]
+if {[info exists ::env(ECO_PINS_FILE)] && [file exists $::env(ECO_PINS_FILE)]} {
+  set handle [open $::env(ECO_PINS_FILE)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: pin $name: no such cell"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: pin $name: no such connected pin"
+    }
+    set net [$iterm getNet]
+    if {[routed_net $net]} {
+      dict set pin_nets [$net getName] $net
+    }
+  }
+  close $handle
 }
-puts "eco_route: [llength $changed_cells] new, resized or moved cells, [dict size $halo_nets] neighbour nets routed again"
-step_done "neighbour nets"
+set rerouted 0
+foreach nets [list $marker_nets $pin_nets] {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco_route: [dict size $pin_nets] nets of pins without an access point, $rerouted kept nets routed again in all"
+step_done "nets routed again"
 
 # Route in detail
 # The passes stop after a fixed count, as in the routing stage.
