@@ -279,9 +279,12 @@ scan-shift-selftest: final
 
 # Whole sign-off from the sources to GDS, both modes, and the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
+# The sign-off run gets the stack raised to the hard limit, as synthesis
+# does: in run R21 its RTL comparison's Yosys (read_slang) died with
+# SIGSEGV at the default 8 MB, and the same script passed when run again.
 signoff: gds views sta
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & signoff_job=$$!; \
+	( ulimit -s $$(ulimit -H -s) && signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) ) > $(BUILD)/signoff_run.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory scan-shift-selftest || failed="$$failed scan-shift-selftest"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
@@ -316,7 +319,7 @@ signoff-parts:
 $(addprefix signoff-part-,$(SIGNOFF_PARTS)): signoff-part-%:
 	@mkdir -p $(SIGNOFF_PART_DIR)
 	@echo "signoff part $*: --only $(signoff_checks_$*), log in $(SIGNOFF_PART_DIR)/$*.log"
-	@status=0; \
+	@status=0; ulimit -s $$(ulimit -H -s); \
 	/usr/bin/time -f "signoff part $*: %e s wall, peak %M kB" -o $(SIGNOFF_PART_DIR)/$*.time \
 	  signoff run signoff/$(DESIGN).toml --only $(signoff_checks_$*) -j $(SIGNOFF_PART_THREADS) \
 	  --out $(SIGNOFF_PART_DIR)/$* > $(SIGNOFF_PART_DIR)/$*.log 2>&1 || status=$$?; \

@@ -17,20 +17,20 @@ the first of them names the run and the commit. Where a table reads "Not
 measured", the build it was generated from did not hold that view, and the
 reason is given. Figures quoted in the text from an earlier run name that
 run. Runs R1 and R2 come from an older flow than the one in this
-repository; the tables come from run R17, the current flow's first routed
-layout.
+repository; the tables come from run R21, run R17's routed layout after
+the routed timing ECO.
 
 .. include:: integration_figures.rst
    :start-after: .. begin source
    :end-before: .. end source
 
-The design is not signed off. The last complete sign-off run is R2, of an
-older flow, with the verdict SIGNOFF FAIL (see the section "What is not signed
-off"). Run R17 routed the current flow's layout in detail with 83 router
-violations left and no routing ECO yet. Its sign-off run ended with
-SIGNOFF FAIL (failed: rtl and clocks on stale pending rows, lvs on 10
-shorts, record; open: routing, slack, electrical), and the tables below
-come from its hand-off build after that run.
+The design is not signed off (see the section "What is not signed off").
+Run R17 routed the current flow's layout in detail, and run R21 took it
+through the routed timing ECO, whose detailed route left 54 router
+violations. R21's sign-off run ended with SIGNOFF FAIL (failed: rtl, where
+the check's Yosys crashed; open: routing, lvs on 11 shorts, slack,
+electrical), and the tables below come from its hand-off build after that
+run.
 
 Hand-off views
 ==============
@@ -307,9 +307,10 @@ lengthen.
    :end-before: .. end window
 
 The specification allows at most 100 um of routed wire on any read path.
-On run R17's routed layout the longest of the 512 paths runs on 96.7 um of
-routed wire, none over 100 um (74.0 um by placement), and the flow's own
-timing gives them +172.8 ps of setup at SS. The figures of runs R2 and R1
+On run R21's routed layout the longest of the 512 paths runs on 96.3 um of
+routed wire, none over 100 um (run R17 before the ECO: 96.7 um, and
+74.0 um by placement), and on R17 the flow's own timing gave them
++172.8 ps of setup at SS. The figures of runs R2 and R1
 belong to the older flow, whose single region held only the storage flops
 and the read registers while the select logic spread around it. There run
 R2 measured 451.8 um of routed wire, with 510 of the 512 paths over 100 um,

@@ -329,3 +329,27 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - -
      - -
      - ``r19_mirrored_planes.rst``
+   * - R21
+     - e719da5 (ECO route), R17's repair step
+     - routed ECO on R17's layout: the router checker's marker nets and
+       the changed nets routed again, second attempt after DRT-1231 to the
+       end; final stages, hand-off and ``make signoff --record`` (SIGNOFF
+       FAIL: failed rtl; open routing, lvs, slack, electrical)
+     - -185.0 (routed, sign-off)
+     - -0.30
+     - -1.3 (FF, sign-off)
+     - none
+     - 54 left by the router, 52 by sign-off; 11 LVS shorts
+     - 16,662 (cells), 116,557 cells
+     - ``r21_eco_route_r17.rst``
+   * - R22
+     - the commit of its record
+     - the ECO's repair step alone with each new delay cell moved to the
+       pin that it drives; not routed
+     - +85.6 (global-route estimate of every net)
+     - 0
+     - not judged
+     - none
+     - -
+     - -
+     - ``r21_eco_route_r17.rst``

@@ -1,15 +1,15 @@
 name,figure,value
 caelum_dcf,bench_mpixel_per_s,140.61
-caelum_dcf,cell_area_um2,16621
+caelum_dcf,cell_area_um2,16661.7
 caelum_dcf,core_area_um2,58932.7
 caelum_dcf,die_area_um2,61106.2
-caelum_dcf,excepted_endpoints,3974
+caelum_dcf,excepted_endpoints,4128
 caelum_dcf,exceptions,20
-caelum_dcf,hold_slack_ns,-0.075036
+caelum_dcf,hold_slack_ns,-0.001251
 caelum_dcf,max_delays_ns,15.889
 caelum_dcf,period_ns,0.889
-caelum_dcf,power_mw,109.624
-caelum_dcf,setup_slack_ns,-0.08021
-caelum_dcf,synth_cells,100407
-caelum_dcf,timed_endpoints,73870
-caelum_dcf,wire_length_um,1.15688e+06
+caelum_dcf,power_mw,105.208
+caelum_dcf,setup_slack_ns,-0.185027
+caelum_dcf,synth_cells,103977
+caelum_dcf,timed_endpoints,76401
+caelum_dcf,wire_length_um,1.14911e+06
