@@ -161,6 +161,75 @@ step_done "start incremental route"
 # Put the chains in
 set inserted [insert_hold_chains $hold_chains]
 puts "eco: $inserted delay cells inserted"
+
+# Move each new delay cell to the pin that it drives
+# insert_hold_chains starts a chain at the endpoint cell's origin. For an
+# SRAM that is the macro's lower left corner: in run R21 ten chains at the
+# row buffers' address and write-data pins were legalized there, up to
+# 100 um from their pins, and the longest of them missed setup by 185 ps at
+# SS. Each new cell goes to the mean position of its output net's other
+# pins, from the endpoint back, one chain cell a round, so that the whole
+# chain stands at the endpoint's pin before legalization.
+proc new_delay_cells {block cells_before} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]
+        && [[$inst getMaster] getName] in $::hold_cells} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: delay cell [$inst getName] has no output pin"
+}
+set delay_cells [new_delay_cells $block $cells_before]
+if {[llength $delay_cells] != $inserted} {
+  error "eco: $inserted delay cells inserted, [llength $delay_cells] found in the database"
+}
+# A chain has at most nine cells (flow/hold_chains.tcl), so every cell
+# stands still by the tenth round.
+set rounds 10
+for {set round 1} {$round <= $rounds} {incr round} {
+  set moved 0
+  foreach inst $delay_cells {
+    set output [output_iterm $inst]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no position"
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      error "eco: delay cell [$inst getName] drives nothing"
+    }
+    set target [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+    if {$target ne [$inst getLocation]} {
+      $inst setLocation {*}$target
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+if {$moved > 0} {
+  error "eco: delay cells still moving after $rounds rounds"
+}
+puts "eco: [llength $delay_cells] delay cells moved to the pins that they drive in $round rounds"
 step_done "hold chains"
 
 # Repair slew, capacitance and setup

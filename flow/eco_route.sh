@@ -6,14 +6,16 @@
 # stops with DRT-1231 on a pin of a net that the ECO kept, the pin goes into
 # the pins file, and the next attempt routes that pin's net again too. The
 # stage fails when an attempt fails for another reason, names no new pin, or
-# the attempts run out.
+# the attempts run out. The pins that earlier runs named
+# (flow/eco_pins.txt) are in the list from the first attempt.
 # The router's checker (flow/eco_check.tcl) first lists the violations on
 # the database, whose nets the route takes up as well.
 # Usage: DESIGN_DIR=... THREADS=... OPENROAD=... flow/eco_route.sh
 set -u
 attempts=4
 pins_file=$DESIGN_DIR/6_eco_pins.txt
-: > "$pins_file"
+# The pins that earlier runs named start the list (flow/eco_pins.txt).
+grep -v '^#' "$(dirname "$0")/eco_pins.txt" > "$pins_file"
 check_file=$DESIGN_DIR/reports/eco_check_before.rpt
 rm -f "$check_file"
 echo "eco_route.sh: the router's checker, log in $DESIGN_DIR/6_eco_check.log"

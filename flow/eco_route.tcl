@@ -105,12 +105,15 @@ puts "eco_route: [dict size $pin_nets] nets of pins without an access point, $re
 step_done "nets routed again"
 
 # Route in detail
-# The passes stop after a fixed count, as in the routing stage.
+# The passes stop after a fixed count. Run R21 stopped after the sixth
+# with 54 violations, all but four in the west window planes, and each of
+# its last passes took less time than the one before (130 to 54 in the
+# sixth, 7 minutes): the ECO now runs eleven.
 file delete $reports_dir/eco_drc.rpt
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 5 \
+  -droute_end_iter 10 \
   -verbose 1
 step_done "detailed route"
 

@@ -286,7 +286,9 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   two pins of nets that the ECO did not touch (the same two as in R17's
   attempt), and the second, with those nets routed again, runs to the end.
   Each attempt's first pass sweeps the whole die (20 minutes) whatever the
-  number of nets
+  number of nets. The stage now starts with the pins that R17 and R21 named
+  (`flow/eco_pins.txt`), so that its first attempt routes their nets again;
+  not run yet
 - detailed routing of the current flow: R17 is its only layout routed to
   the end (83 violations after six passes). R11, R13 and R15 were stopped
   after two to four passes; the window planes and the fetch planners hold
