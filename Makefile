@@ -19,7 +19,7 @@ TAPS12_DIR := $(BUILD)/$(DESIGN)_taps12
 
 # Stage inputs
 RTL := flow/rtl_files.txt $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl $(RTL)
+SYNTH_INPUTS := flow/synth.sh flow/synth.tcl flow/settings.tcl $(RTL)
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/regions.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(sort $(wildcard flow/floorplan_*)) flow/scan_swap.tcl $(FLOW_COMMON) \
   $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/1_synth_instances.txt
@@ -75,12 +75,11 @@ endef
   scan-shift scan-shift-selftest signoff ci place-legal ci-place-checks ci-grid-VDD ci-grid-VSS ci-early ci-floorplan
 
 # Synthesis
-# Yosys runs with the stack raised to the hard limit: in a CI rehearsal it
-# once died in its opt_clean pass on a write just below the stack pointer,
-# the sign of a stack overflow at the default 8 MB, and two reruns passed.
+# flow/synth.sh raises the stack, caps the memory and makes a run that dies
+# once more (Yosys ran away in its opt_clean pass in two CI rehearsals).
 synth:
 	$(call run_stage,$(DESIGN_DIR)/1_synth.v,$(SYNTH_INPUTS),TAPS=$(TAPS) SYNTH_MAPPING=$(SYNTH_MAPPING),$(DESIGN_DIR)/1_synth.log,\
-	  ulimit -s $$(ulimit -H -s) && DESIGN_DIR=$(DESIGN_DIR) TAPS=$(TAPS) SYNTH_MAPPING=$(SYNTH_MAPPING) $(YOSYS) -c flow/synth.tcl)
+	  DESIGN_DIR=$(DESIGN_DIR) TAPS=$(TAPS) SYNTH_MAPPING=$(SYNTH_MAPPING) YOSYS=$(YOSYS) flow/synth.sh)
 	@cat $(DESIGN_DIR)/reports/synth_cells.txt
 
 # Floorplan, macros, pins, taps and scan flops
@@ -230,7 +229,7 @@ routed-picture: gds
 # Trial synthesis at 12 taps
 count12:
 	$(call run_stage,$(TAPS12_DIR)/1_synth.v,$(SYNTH_INPUTS),TAPS=12 SYNTH_MAPPING=$(SYNTH_MAPPING),$(TAPS12_DIR)/1_synth.log,\
-	  DESIGN_DIR=$(TAPS12_DIR) TAPS=12 SYNTH_MAPPING=$(SYNTH_MAPPING) $(YOSYS) -c flow/synth.tcl)
+	  DESIGN_DIR=$(TAPS12_DIR) TAPS=12 SYNTH_MAPPING=$(SYNTH_MAPPING) YOSYS=$(YOSYS) flow/synth.sh)
 	@cat $(TAPS12_DIR)/reports/synth_cells.txt
 
 # Test cases from the model

@@ -348,11 +348,14 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   the rerun of the check on R21's build found no difference
 - the cell count is about twice the plan's estimate, so the outline was
   derived from the measured area, not the plan's 262 x 164 um
-- Yosys crashed once in its `opt_clean` pass during a CI rehearsal on a
-  clean clone of commit 20a13dc (a segmentation fault on a write just below
-  the stack pointer); two reruns of `make synth`, with and without a
-  cleared environment, passed. Synthesis now runs with the stack raised to
-  the hard limit; whether that was the cause is not proven
+- Yosys ran away in its `opt_clean` pass during synthesis in two CI
+  rehearsals on clean clones: at the default 8 MB stack it died with a
+  segmentation fault (commit 20a13dc), and with the stack raised to the
+  hard limit it grew to 40 GB until the kernel killed it (commit 1cee913).
+  Seven other runs of the same inputs passed with a peak of 1.4 GB and
+  wrote the same netlist. The cause is not found. `flow/synth.sh` now caps
+  Yosys at 16 GB, so that a runaway ends early, and makes a run that dies
+  once more
 - weaknesses listed in `doc/design_review.rst` (cases 3.1 to 3.9), among them
   three surviving mutants that no input reaches (3.9); mutant 95 is
   not worked through to the end
