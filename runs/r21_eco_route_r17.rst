@@ -261,3 +261,12 @@ What is next
 - The west window planes hold 50 of the 52 routing violations left, as
   they held most of the middle passes' violations in R11 to R17 (their
   excess net length at placement, R17 to R20, has no known cause yet).
+R23: the next ECO route, started
+================================
+
+``make eco ROUTE_THREADS=14`` was started at 08:29 on commit 1bc09db: the
+repair step of R22 (``6_eco_grt.odb``, the same figures as R22), then the
+detailed route with eleven passes and the pins of ``flow/eco_pins.txt``
+from the first attempt. It had not ended when this record was written, so
+no figure of it stands here; its logs are ``6_eco.log`` and
+``6_eco_attempt*.log`` in the build folder.
