@@ -112,10 +112,10 @@ nets in all) and ran the six passes to the end, with no DRT-1231:
 The stage (checker and two attempts) took 2 h 48 min at a peak of 49.0 GB
 (``/usr/bin/time``), of which the first attempt was about an hour. The 54
 violations (17 shorts, 24 end-of-line keep-outs, 6 metal spacings, 4
-end-of-line spacings, 3 cut spacings) lie all but four in the window's west
-planes between x 110 and 120 um and y 70 and 110 um, on M2 to M4; three are
-left on the right planner's entry clock nets at x 40 um (R17's route: 83,
-most of them on those clock nets). The later passes each took less time
+end-of-line spacings, 3 cut spacings) lie 50 in the window's west planes
+between x 99 and 120 um and y 70 and 110 um, on M2 to M4, and 4 at the
+right fetch planner between x 44 and 47 um, two of them against an entry
+clock net (R17's route: 83, most of them on those clock nets). The later passes each took less time
 than the one before, and the router had not stopped gaining: pass 5 cut 130
 to 54.
 

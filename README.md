@@ -33,7 +33,7 @@ cells that the ECO inserted were left at the macro's corner, up to 100 um
 from their pins (-185.0 ps; the cause is fixed in `flow/eco.tcl` and run
 R22 shows the cells at their pins, but that repair has not been routed).
 Hold at FF misses by 1.3 ps on one endpoint (R17: -1.8 ps on 8). Slew
-misses fell from 248 to 19 at SS, all at those delay cells. The routing
+misses fell from 248 to 19 at SS, the worst two at those delay cells. The routing
 check finds 52 violations (R17: 65) and LVS 11 shorts (R17: 10), 50 of the
 52 in the west window planes. `clocks` passes on every item (clock slew
 56.1 ps at TT, port skew 26.1 ps); IR drop 1.38%, power 105.2 mW. `rtl`
@@ -209,7 +209,7 @@ something.
 | bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 20 of 20 | R21, `make signoff` |
 | RTL comparison (`rtl`) | every point proved | 7 of 7 items pass (37 of 57,329 points by 20,000 random cycles) with the stack raised; in R21's whole run Yosys died with SIGSEGV inside the check at the default 8 MB stack, so the whole run counts it failed | `signoff run --only rtl` on R21's build; R21, `make signoff` |
 | setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | setup -185.0 ps at SS on 7 SRAM pins behind misplaced ECO delay cells (TNS -0.30 ns), met elsewhere; hold -1.3 ps at FF (1 endpoint); hold at SS and TT met (R17: -40.3 ps on 39, -1.8 ps on 8) | R21, `make signoff` |
-| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 19 pins over 320 ps at SS (worst 523.8 ps), 7 at TT, 4 at FF; capacitance 27.56 fF against 23.04 fF on 2 pins, all at or beside the misplaced ECO delay cells (R17: 248, 22, 35 and 1) | R21, `make signoff` |
+| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 19 pins over 320 ps at SS (worst 523.8 ps), 7 at TT, 4 at FF; capacitance 27.56 fF against 23.04 fF on 2 pins; the worst slew and both capacitance misses are at the misplaced ECO delay cells, the other pins were not listed one by one (R17: 248, 22, 35 and 1) | R21, `make signoff` |
 | clock pin slew at TT (`clocks`) | at most 60 ps | 56.1 ps, 0 of 18,656 pins over (R2: 67.0 ps on 10 pins) | R21, `make signoff` |
 | port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 26.1 ps (R2: 37.6 ps at SS) | R21, `make signoff` |
 | static IR drop (`ir`) | 3% per rail | 9.63 mV (1.38%) on VSS, 9.49 mV (1.36%) on VDD | R21, `make signoff` |
@@ -321,8 +321,9 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   reach 0.0 ps (R9), and why TT mattered before was not found
 - 19 max-slew misses at SS (worst 523.8 ps against 320 ps), 7 at TT and 4
   at FF, and two capacitance misses (27.56 fF against 23.04 fF) on R21's
-  layout, all at or beside the misplaced delay cells above (R17: 248, 22,
-  35 and 1; R2: 979 and 2)
+  layout; the worst slew misses at SS and both capacitance misses are at
+  the misplaced delay cells above, and the worst at TT and FF at _102448_
+  (R17: 248, 22, 35 and 1; R2: 979 and 2)
 - LVS: 11 shorts on R21's layout (R17: 10), left by the ECO route's last
   violations, in the west window planes and one at the right fetch planner
 - sign-off's routing check finds 52 violations on R21's layout (R17: 65),
