@@ -17,7 +17,7 @@ the first of them names the run and the commit. Where a table reads "Not
 measured", the build it was generated from did not hold that view, and the
 reason is given. Figures quoted in the text from an earlier run name that
 run. Runs R1 and R2 come from an older flow than the one in this
-repository; the tables come from run R21, run R17's routed layout after
+repository; the tables come from run R23, run R17's routed layout after
 the routed timing ECO.
 
 .. include:: integration_figures.rst
@@ -25,12 +25,13 @@ the routed timing ECO.
    :end-before: .. end source
 
 The design is not signed off (see the section "What is not signed off").
-Run R17 routed the current flow's layout in detail, and run R21 took it
-through the routed timing ECO, whose detailed route left 54 router
-violations. R21's sign-off run ended with SIGNOFF FAIL (failed: rtl, where
-the check's Yosys crashed; open: routing, lvs on 11 shorts, slack,
-electrical), and the tables below come from its hand-off build after that
-run.
+Run R17 routed the current flow's layout in detail, and run R23 took it
+through the routed timing ECO, whose detailed route left no router
+violation. R23's sign-off run ended with SIGNOFF FAIL (failed: routing and
+lvs, only on pending rows that named misses no longer there and that were
+taken out after the run; open: slack on 3 setup endpoints by up to 4.9 ps
+at SS and 1 hold endpoint by 1.3 ps at FF, electrical on 10 slew pins at
+SS), and the tables below come from its hand-off build after that run.
 
 Hand-off views
 ==============
@@ -307,8 +308,8 @@ lengthen.
    :end-before: .. end window
 
 The specification allows at most 100 um of routed wire on any read path.
-On run R21's routed layout the longest of the 512 paths runs on 96.3 um of
-routed wire, none over 100 um (run R17 before the ECO: 96.7 um, and
+On run R23's routed layout the longest of the 512 paths runs on 96.0 um of
+routed wire, none over 100 um (run R21: 96.3 um; run R17 before the ECO: 96.7 um, and
 74.0 um by placement), and on R17 the flow's own timing gave them
 +172.8 ps of setup at SS. The figures of runs R2 and R1
 belong to the older flow, whose single region held only the storage flops

@@ -353,3 +353,28 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - -
      - -
      - ``r21_eco_route_r17.rst``
+   * - R23
+     - 8e48e0e (stage scripts of 1bc09db), R22's repair step
+     - routed ECO of R22's repair step (one attempt, ten passes, 0
+       violations left by the router); final stages, hand-off and ``make
+       signoff --record`` in 1 h 10 min, peak 14.7 GB (SIGNOFF FAIL: failed
+       routing and lvs on their stale pending rows only; open slack,
+       electrical)
+     - -4.9 (routed, sign-off)
+     - -0.01
+     - -1.3 (FF, sign-off)
+     - none
+     - 0 by the router, 0 by sign-off; 0 LVS shorts
+     - 16,662 (cells), 116,557 cells
+     - ``r23_eco_route_r22.rst``
+   * - R24
+     - the commit of its record (8e48e0e with the chains started at the
+       endpoint's pin)
+     - R17's placement through the tree and global route stages, 3 threads
+     - 0.0 (global-route estimate)
+     - 0
+     - -2.0 (FF, estimate)
+     - none
+     - -
+     - 115,534 cells
+     - ``r24_chains_at_pins.rst``

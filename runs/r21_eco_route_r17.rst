@@ -261,23 +261,5 @@ What is next
 - The west window planes hold 50 of the 52 routing violations left, as
   they held most of the middle passes' violations in R11 to R17 (their
   excess net length at placement, R17 to R20, has no known cause yet).
-R23: the next ECO route, started
-================================
 
-``make eco ROUTE_THREADS=14`` was started at 08:29 on commit 1bc09db: the
-repair step of R22 (``6_eco_grt.odb``, the same figures as R22), then the
-detailed route with eleven passes and the pins of ``flow/eco_pins.txt``
-from the first attempt. It had not ended when this record was written, so
-no result of it stands here; its logs are ``6_eco.log`` and
-``6_eco_attempt*.log`` in the build folder. What its log showed at 09:23:
-
-.. code-block:: text
-
-   eco_route.sh: 1716 violations before the route
-   eco_route: 3 nets of pins without an access point, 690 kept nets routed again in all
-   pass 0: 11,963 violations (16 min 8 s)   R21's second attempt: 12,492
-   pass 1:  1,638 violations                R21: 1,660
-   pass 2:  1,335 violations                R21: 1,357
-
-The first attempt passed the third pass's point where R21's first attempt
-stopped on DRT-1231, so the seeded pins saved that attempt's hour.
+Run R23 routed R22's repair step; its record is ``r23_eco_route_r22.rst``.

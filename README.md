@@ -13,47 +13,54 @@ passes through it north to south in two register stages.
 The picture shows the placed design of run R11 (commit 05ce92a) by unit:
 SRAM macros in black, the window's eight bit-plane regions and their select
 band left of centre, the through-bus bands along the north and south edges.
-The routed picture of run R21 follows the sign-off status.
+The routed picture of run R23 follows the sign-off status.
 
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. The latest sign-off run is that of run R21: R17's routed
-layout after the routed ECO (repair step of R17, detailed route by the
-stage scripts of commit e719da5), with `make signoff ECO=1
-ROUTE_THREADS=14 THREADS=12 SIGNOFF_ARGS=--record` started on commit
-e719da5 (record in `runs/r21_eco_route_r17.rst`). It took 1 h 21 min with a
-peak of 14.8 GB, and wrote `runs/signoff.csv`:
+command counts. The latest sign-off run is that of run R23: R17's routed
+layout after the routed ECO of R22's repair step (each new delay cell at
+the pin that it drives), ECO route by the stage scripts of commit 1bc09db,
+with `make signoff ECO=1 ROUTE_THREADS=14 THREADS=12
+SIGNOFF_ARGS=--record` started on commit 8e48e0e (record in
+`runs/r23_eco_route_r22.rst`). It took 1 h 10 min with a peak of 14.7 GB,
+and wrote `runs/signoff.csv`:
 
-    SIGNOFF FAIL caelum_dcf (not signed off): 23 passed; failed: rtl; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL caelum_dcf (not signed off): 24 passed; failed: routing, lvs; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Against R17 before the ECO: setup at SS and hold at SS and TT pass
-everywhere except at seven SRAM pins of the left row buffer, where delay
-cells that the ECO inserted were left at the macro's corner, up to 100 um
-from their pins (-185.0 ps; the cause is fixed in `flow/eco.tcl` and run
-R22 shows the cells at their pins, but that repair has not been routed).
-Hold at FF misses by 1.3 ps on one endpoint (R17: -1.8 ps on 8). Slew
-misses fell from 248 to 19 at SS, the worst two at those delay cells. The routing
-check finds 52 violations (R17: 65) and LVS 11 shorts (R17: 10), 50 of the
-52 in the west window planes. `clocks` passes on every item (clock slew
-56.1 ps at TT, port skew 26.1 ps); IR drop 1.38%, power 105.2 mW. `rtl`
-failed because Yosys died with SIGSEGV inside the check (`read_slang` at the
-default 8 MB stack); the same Yosys script passed when run again, and
-`signoff run --only rtl` with the stack raised passed 7 of 7 items in
-260 s. `make signoff` now raises the stack for the sign-off run as
-synthesis does. The layout check (`check_floorplan.py` on the final
-database) passes: 512 window read paths, the longest 96.3 um of routed
-wire. In that run `check-final` itself failed only because the make
-command started it while a stage input had just been edited, and it began
-to rebuild the ECO's repair step; that rebuild was stopped, the edit put
-back, and the check run by hand on the same final database.
+`routing` and `lvs` failed only because their pending rows named misses
+that were gone: the ECO's route left no router violation after its tenth
+pass, sign-off's routing check found none, and LVS found no short (R21:
+52 and 11). The rows were taken out after the run; `signoff run --only
+lvs` on the same build then passed 7 of 7 items. What remains open:
+
+- setup misses by 4.9 ps at SS on 3 endpoints of the right window's read
+  cone (TNS -0.01 ns; R21: -185.0 ps on 7 SRAM pins), and hold by 1.3 ps at
+  FF on one SRAM write-data pin (as in R21)
+- 10 max-slew misses at SS (worst 368.3 ps against 320 ps), 4 at TT and 4
+  at FF: four inputs on one 139 um net behind one BUFx3, a scan input's
+  port buffer far from the delay cell it drives, one AO21x1 over 52 um,
+  and three delay cells just over; no capacitance miss (R21: 19, 7, 4 and
+  2 capacitance misses)
+
+`rtl` passed with the stack raised, and `clocks`, `drc`, `ir` and
+`power` pass (clock slew and port skew within their limits, IR drop and
+power as in R21). The layout check (`check_floorplan.py` on the final
+database) passes: 512 window read paths, the longest 96.0 um of routed
+wire. Scan shift through all eight chains, its self-test and the
+four-state reset check pass.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed picture is drawn from R21's GDS by the command of `make routed-picture`. The
+The routed picture is drawn from R23's GDS by `make routed-picture ECO=1 ROUTE_THREADS=14` (without both, make rebuilds the routing stage first). The
 SRAM macros have no layout in the kit and show as outlines.
 
-The sign-off run before it, on R17's routed layout before any ECO (started
+Run R21, the same ECO with the new delay cells left at the endpoint
+cell's origin (record in `runs/r21_eco_route_r17.rst`), gave:
+
+    SIGNOFF FAIL caelum_dcf (not signed off): 23 passed; failed: rtl; open: routing, lvs, slack, electrical
+
+The sign-off run on R17's routed layout before any ECO (started
 on commit c6b67e7, stage scripts of commit 1c45b94, record in
 `runs/r17_route_r16.rst`), gave:
 
@@ -187,9 +194,10 @@ Figures come from run R1 (the stage inputs of commit 24dd20c, built with
 `make gds views THREADS=8`), run R2 (R1's databases through the clock
 tree, routed with the stage inputs of commit 1e85cf6, and `make signoff`
 on commit 056151f), run R17 (the stage scripts of commit 1c45b94 from an
-empty build, and `make signoff` started on commit c6b67e7) or run R21
-(R17's layout after the routed ECO, ECO route of commit e719da5, `make
-signoff` started on commit e719da5), as the last column says.
+empty build, and `make signoff` started on commit c6b67e7) or run R23
+(R17's layout after the routed ECO of R22's repair step, ECO route of
+commit 1bc09db, `make signoff` started on commit 8e48e0e), as the last
+column says.
 `runs/README.rst` has the run table and a record of each run that decided
 something.
 
@@ -205,19 +213,19 @@ something.
 | utilization | 47% at the start | 47.2% after placement | R1 |
 | outline | about 1.6:1, long edges north and south | die 310.878 x 196.560 um (1.58:1) | R1 |
 | SLVT share | at most 32% of cells | 6.7% of placed cells, 5.9% after the tree | R1 |
-| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist | R21, `make signoff` |
-| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 20 of 20 | R21, `make signoff` |
-| RTL comparison (`rtl`) | every point proved | 7 of 7 items pass (37 of 57,329 points by 20,000 random cycles) with the stack raised; in R21's whole run Yosys died with SIGSEGV inside the check at the default 8 MB stack, so the whole run counts it failed | `signoff run --only rtl` on R21's build; R21, `make signoff` |
-| setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | setup -185.0 ps at SS on 7 SRAM pins behind misplaced ECO delay cells (TNS -0.30 ns), met elsewhere; hold -1.3 ps at FF (1 endpoint); hold at SS and TT met (R17: -40.3 ps on 39, -1.8 ps on 8) | R21, `make signoff` |
-| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 19 pins over 320 ps at SS (worst 523.8 ps), 7 at TT, 4 at FF; capacitance 27.56 fF against 23.04 fF on 2 pins; the worst slew and both capacitance misses are at the misplaced ECO delay cells, the other pins were not listed one by one (R17: 248, 22, 35 and 1) | R21, `make signoff` |
-| clock pin slew at TT (`clocks`) | at most 60 ps | 56.1 ps, 0 of 18,656 pins over (R2: 67.0 ps on 10 pins) | R21, `make signoff` |
-| port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 26.1 ps (R2: 37.6 ps at SS) | R21, `make signoff` |
-| static IR drop (`ir`) | 3% per rail | 9.63 mV (1.38%) on VSS, 9.49 mV (1.36%) on VDD | R21, `make signoff` |
-| power at TT with the workload's activity (`power`) | reported | 105.2 mW (57.7 mW macros, 15.4 mW clock) | R21, `make signoff` |
-| router violations after detailed routing (`routing`) | none | 54 left by the ECO's route after six passes, 52 by sign-off's routing check, 50 of them in the west window planes (R17 before the ECO: 83 and 65) | R21, ECO stage and `make signoff` |
-| LVS (`lvs`) | no open, short or port miss | fail: 11 shorts (6 of 7 items; R17: 10) | R21, `make signoff` |
-| DRC (`drc`) | no violation | pass | R21, `make signoff` |
-| window read path wire | at most 100 um routed | 96.3 um routed, none of 512 over 100 um (R17: 96.7 um; 74.0 um by placement) on the bit-plane floorplan; R2's single region: 451.8 um, 510 over 100 um | R21, layout check on the final database |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist | R23, `make signoff` |
+| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 20 of 20 | R23, `make signoff` |
+| RTL comparison (`rtl`) | every point proved | 7 of 7 items pass with the stack raised (R21's whole run: Yosys died with SIGSEGV inside the check at the default 8 MB stack) | R23, `make signoff` |
+| setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | setup -4.9 ps at SS on 3 endpoints of the right window's read cone (TNS -0.01 ns), met elsewhere; hold -1.3 ps at FF (1 SRAM write-data pin); hold at SS and TT met (R21: -185.0 ps on 7 SRAM pins behind misplaced ECO delay cells; R17: -40.3 ps on 39, -1.8 ps on 8) | R23, `make signoff` |
+| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 10 pins over 320 ps at SS (worst 368.3 ps), 4 at TT, 4 at FF; no capacitance miss (R21: 19, 7, 4 and 2 capacitance misses; R17: 248, 22, 35 and 1) | R23, `make signoff` |
+| clock pin slew at TT (`clocks`) | at most 60 ps | 56.1 ps, 0 of 18,656 pins over (R2: 67.0 ps on 10 pins) | R23, `make signoff` |
+| port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 25.9 ps (R21: 26.1 ps; R2: 37.6 ps at SS) | R23, `make signoff` |
+| static IR drop (`ir`) | 3% per rail | 9.63 mV (1.38%) on VSS, 9.49 mV (1.36%) on VDD | R23, `make signoff` |
+| power at TT with the workload's activity (`power`) | reported | 105.2 mW (57.7 mW macros, 15.4 mW clock) | R23, `make signoff` |
+| router violations after detailed routing (`routing`) | none | 0 left by the ECO's route after ten passes, 0 by sign-off's routing check (R21: 54 and 52; R17 before the ECO: 83 and 65) | R23, ECO stage and `make signoff` |
+| LVS (`lvs`) | no open, short or port miss | no short; the item failed in the run only on its stale pending row, and `--only lvs` passed 7 of 7 after the row was taken out (R21: 11 shorts) | R23, `make signoff` and `signoff run --only lvs` |
+| DRC (`drc`) | no violation | pass | R23, `make signoff` |
+| window read path wire | at most 100 um routed | 96.0 um routed, none of 512 over 100 um (R21: 96.3 um; R17: 96.7 um; 74.0 um by placement) on the bit-plane floorplan; R2's single region: 451.8 um, 510 over 100 um | R23, layout check on the final database |
 
 The design is one level, so sign-off's flat timing of the routed block is its
 only timing, and no separate flat-timing script exists.
@@ -261,34 +269,35 @@ Closed:
   DRC, IR drop and power passing
 - the window read paths (design review case 3.6): on R17's routed layout of
   the bit-plane floorplan the longest of the 512 is 96.7 um of routed wire,
-  none over 100 um, with +172.8 ps of setup at SS on all of them; 96.3 um
-  on R21's layout after the ECO
+  none over 100 um, with +172.8 ps of setup at SS on all of them; 96.0 um
+  on R23's layout after the ECO
 - the routed ECO runs to a database (R21): the router checker's markers and
   the changed nets are routed again, and the stage retries on DRT-1231
   with the named pins' nets; sign-off's record (`runs/signoff.csv`) holds
-  R21's figures
+  R23's figures
+- routing and LVS on R23's layout: the ECO's route (ten passes, starting
+  with the pins of `flow/eco_pins.txt`) left no router violation, and
+  sign-off's routing check and LVS found none; the route's last 61
+  violations went in its final ("stubborn tiles") pass
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- timing on R21's layout (R17's after the routed ECO): setup -185.0 ps at
-  SS on 7 SRAM pins of the left row buffer, each behind a delay cell that
-  the ECO left at the macro's lower left corner (up to 100 um from its
-  pin), and hold -1.3 ps at FF on one SRAM write-data pin; every other
-  endpoint meets setup and hold at SS, TT and FF (R17 before the ECO:
-  -40.3 ps on 39 endpoints, -1.8 ps on 8). `flow/eco.tcl` now moves each
-  new delay cell to the pin that it drives (R22: no new delay cell more
-  than 20 um from its pin, at the repair step); that repair has not been
-  routed or signed off. The tree and global-route stages start their
-  chains at the endpoint's origin too (`flow/hold_chains.tcl`): their
-  SRAM chains met timing after later repair, and moving them waits for a
-  run from the tree stage (`runs/r21_eco_route_r17.rst`)
-- the ECO's detailed route (`flow/eco_route.sh`) takes about 2 h 50 min
-  at 49.0 GB: its first attempt stops in the third pass on DRT-1231 on
-  two pins of nets that the ECO did not touch (the same two as in R17's
-  attempt), and the second, with those nets routed again, runs to the end.
-  Each attempt's first pass sweeps the whole die (20 minutes) whatever the
-  number of nets. The stage now starts with the pins that R17 and R21 named
-  (`flow/eco_pins.txt`), so that its first attempt routes their nets again;
-  not run yet
+- timing on R23's layout (R17's after the routed ECO of R22's repair
+  step): setup -4.9 ps at SS on 3 endpoints of the right window's read
+  cone (TNS -0.01 ns), and hold -1.3 ps at FF on one SRAM write-data pin;
+  every other endpoint meets setup and hold at SS, TT and FF (R21: -185.0
+  ps on 7 SRAM pins behind delay cells left at the macro's corner; R17
+  before the ECO: -40.3 ps on 39 endpoints, -1.8 ps on 8). Fixing them
+  needs another ECO round, about 3 h 20 min with its route
+- the tree and global-route stages' chains now start at the endpoint's
+  pin (`flow/hold_chains.tcl`; run R24 through global route: no chain
+  cell more than 22.2 um from its load against 106.6 um, 561 fewer cells,
+  the stage in 853 s at 3 threads, but hold at FF -2.0 ps on one endpoint
+  by the estimate against +7.1 ps). The change is not routed, and R23's
+  layout is built without it (`runs/r24_chains_at_pins.rst`)
+- the ECO's stage takes 3 h 0 min at 47.8 GB (R23): three of its ten
+  passes (the router's "guides tiles" passes) ran on about one core each,
+  20 minutes apiece for 27 fewer violations, and the last pass took the
+  remaining 61
 - detailed routing of the current flow: R17 is its only layout routed to
   the end (83 violations after six passes). R11, R13 and R15 were stopped
   after two to four passes; the window planes and the fetch planners hold
@@ -319,25 +328,18 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
 - the first setup repair at global route loses 71 ps with TT loaded beside
   SS and FF under the old route (R8); under the resistance-aware route both
   reach 0.0 ps (R9), and why TT mattered before was not found
-- 19 max-slew misses at SS (worst 523.8 ps against 320 ps), 7 at TT and 4
-  at FF, and two capacitance misses (27.56 fF against 23.04 fF) on R21's
-  layout; the worst slew misses at SS and both capacitance misses are at
-  the misplaced delay cells above, and the worst at TT and FF at _102448_
-  (R17: 248, 22, 35 and 1; R2: 979 and 2)
-- LVS: 11 shorts on R21's layout (R17: 10), left by the ECO route's last
-  violations, in the west window planes and one at the right fetch planner
-- sign-off's routing check finds 52 violations on R21's layout (R17: 65),
-  50 of them in the west window planes between x 99 and 116 um, of the 54
-  that the ECO's route left after six passes (R17's route: 83). Its last
-  passes still gained (130 to 54 in the sixth, 7 minutes), so the ECO now
-  runs eleven passes; that has not run yet
+- 10 max-slew misses at SS (worst 368.3 ps against 320 ps), 4 at TT and 4
+  at FF on R23's layout: the four NOR2x1 inputs on one 139 um net behind one
+  BUFx3 (`net19063`), the input of a delay cell 95 x 122 um from the port
+  buffer of `scan_in_6`, two inputs behind one AO21x1 over 52 um, and three
+  delay-cell outputs just over; no capacitance miss (R21: 19, 7, 4 and 2
+  capacitance misses; R17: 248, 22, 35 and 1; R2: 979 and 2)
 - detailed routing: R17 ended its six passes with 83 violations in 3 hours
   at 14 threads, with a peak of 47.8 GB (R2: 11 violations, 2 of them found
   by sign-off, in 4 h 39 min at 12 threads on a slower machine)
 - `rtl` in R21's whole run: Yosys died with SIGSEGV inside the check at
-  the default 8 MB stack. The same script passed when run again, and the
-  check alone passed with the stack raised. `make signoff` raises it now;
-  no whole run has shown it yet
+  the default 8 MB stack. With the stack raised by `make signoff`, R23's
+  whole run passed it; that the stack was the cause is not proven
 - no decap cells: fill uses filler cells only, placed after detailed routing,
   because decap cells placed there can break spacing to the router's M1
   patches. Placing them before detailed routing adds instances for the
