@@ -163,13 +163,13 @@ set inserted [insert_hold_chains $hold_chains]
 puts "eco: $inserted delay cells inserted"
 
 # Move each new delay cell to the pin that it drives
-# insert_hold_chains starts a chain at the endpoint cell's origin. For an
-# SRAM that is the macro's lower left corner: in run R21 ten chains at the
-# row buffers' address and write-data pins were legalized there, up to
-# 100 um from their pins, and the longest of them missed setup by 185 ps at
-# SS. Each new cell goes to the mean position of its output net's other
-# pins, from the endpoint back, one chain cell a round, so that the whole
-# chain stands at the endpoint's pin before legalization.
+# Until run R24, insert_hold_chains started a chain at the endpoint cell's
+# origin. For an SRAM that is the macro's lower left corner: in run R21 ten
+# chains at the row buffers' address and write-data pins were legalized
+# there, up to 100 um from their pins, and the longest of them missed setup
+# by 185 ps at SS. Each new cell goes to the mean position of its output
+# net's other pins, from the endpoint back, one chain cell a round, so that
+# the whole chain stands at the endpoint's pin before legalization.
 proc new_delay_cells {block cells_before} {
   set cells {}
   foreach inst [$block getInsts] {

@@ -170,9 +170,12 @@ proc choose_hold_chains {hold_margin setup_margin report_file title} {
 
 # Put the chains in
 # Each cell goes in front of the endpoint's pin, so the last cell chosen
-# ends up first after the driver. The cells start at the endpoint's cell
-# and are legalized later. The delay cells are barred again afterwards, so
-# that later repair does not pick them.
+# ends up first after the driver. The cells start at the endpoint's pin
+# and are legalized later. (Until run R24 they started at the endpoint
+# cell's origin, for an SRAM its lower left corner: in R21 such chains at
+# the row buffers' pins stood up to 100 um from them and missed setup by
+# 185 ps at SS.) The delay cells are barred again afterwards, so that
+# later repair does not pick them.
 proc insert_hold_chains {chains} {
   foreach cell $::hold_cells {
     unset_dont_use [get_lib_cells */$cell]
@@ -181,10 +184,12 @@ proc insert_hold_chains {chains} {
   set inserted 0
   dict for {name chain} $chains {
     set pin [get_pins $name]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set location [$inst getLocation]
-    set x [expr {double([lindex $location 0]) / $dbu}]
-    set y [expr {double([lindex $location 1]) / $dbu}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "hold_chains: pin $name has no position"
+    }
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
     foreach cell $chain {
       insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
         -buffer_name hold_chain_$inserted -net_name hold_chain_net_$inserted

@@ -43,6 +43,13 @@ lvs` on the same build then passed 7 of 7 items. What remains open:
   and three delay cells just over; no capacitance miss (R21: 19, 7, 4 and
   2 capacitance misses)
 
+The flow has changed since R23: `flow/hold_chains.tcl` now starts every
+hold chain at the endpoint's pin rather than at the endpoint cell's origin
+(run R24, judged through global route, `runs/r24_chains_at_pins.rst`). A
+build of the current commit therefore runs again from the clock tree stage
+and does not give R23's layout; R23's stage inputs are those of commit
+8e48e0e.
+
 `rtl` passed with the stack raised, and `clocks`, `drc`, `ir` and
 `power` pass (clock slew and port skew within their limits, IR drop and
 power as in R21). The layout check (`check_floorplan.py` on the final
