@@ -368,8 +368,8 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 16,662 (cells), 116,557 cells
      - ``r23_eco_route_r22.rst``
    * - R24
-     - the commit of its record (8e48e0e with the chains started at the
-       endpoint's pin)
+     - ed4b1db (run on 8e48e0e with that commit's change to
+       ``flow/hold_chains.tcl`` and ``flow/eco.tcl``)
      - R17's placement through the tree and global route stages, 3 threads
      - 0.0 (global-route estimate)
      - 0

@@ -143,8 +143,14 @@ views, timing report) ran inside it. Excerpt of ``build/signoff_run.log``:
 ``routing`` and ``lvs`` failed only on their pending rows: sign-off's
 routing check and LVS found nothing (R21: 52 routing violations, 11 LVS
 shorts), and the rows were taken out of ``signoff/pending`` after the run.
-``rtl`` passed with the raised stack. Both pending rows' removal is not
-yet confirmed by a run of its own.
+``rtl`` passed with the raised stack. After the rows were taken out,
+``signoff run signoff/caelum_dcf.toml --only lvs,routing --out ... -j 8``
+on the same build (commit a28d700's pending file) gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 180 s
+   PASS  routing      5 of 5 items passed, 814 s
 
 Figures of the run (``runs/signoff.csv``): setup -4.85 ps at SS (R21:
 -185.0), hold -1.3 ps at FF (R21: -1.3), power 105.2 mW at TT, 1,147,820 um
@@ -189,3 +195,11 @@ rebuild the routing stage (its digest holds the thread count) and was
 stopped within a minute; the stage's database was untouched, its digest
 was written again by the make formula, and every stage then read up to
 date. Its log of the R17 route was overwritten by that start.
+
+CI rehearsal
+============
+
+``.ci/run`` on a clean clone of commit ed4b1db, with an empty HOME and
+only PATH set, passed in 749 s (``ci: passed in 749 s``), while the
+``--only lvs,routing`` run above used 8 threads beside it for its first
+minutes.

@@ -32,7 +32,8 @@ and wrote `runs/signoff.csv`:
 that were gone: the ECO's route left no router violation after its tenth
 pass, sign-off's routing check found none, and LVS found no short (R21:
 52 and 11). The rows were taken out after the run; `signoff run --only
-lvs` on the same build then passed 7 of 7 items. What remains open:
+lvs,routing` on the same build then passed both (7 of 7 and 5 of 5
+items). What remains open:
 
 - setup misses by 4.9 ps at SS on 3 endpoints of the right window's read
   cone (TNS -0.01 ns; R21: -185.0 ps on 7 SRAM pins), and hold by 1.3 ps at
@@ -229,8 +230,8 @@ something.
 | port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 25.9 ps (R21: 26.1 ps; R2: 37.6 ps at SS) | R23, `make signoff` |
 | static IR drop (`ir`) | 3% per rail | 9.63 mV (1.38%) on VSS, 9.49 mV (1.36%) on VDD | R23, `make signoff` |
 | power at TT with the workload's activity (`power`) | reported | 105.2 mW (57.7 mW macros, 15.4 mW clock) | R23, `make signoff` |
-| router violations after detailed routing (`routing`) | none | 0 left by the ECO's route after ten passes, 0 by sign-off's routing check (R21: 54 and 52; R17 before the ECO: 83 and 65) | R23, ECO stage and `make signoff` |
-| LVS (`lvs`) | no open, short or port miss | no short; the item failed in the run only on its stale pending row, and `--only lvs` passed 7 of 7 after the row was taken out (R21: 11 shorts) | R23, `make signoff` and `signoff run --only lvs` |
+| router violations after detailed routing (`routing`) | none | 0 left by the ECO's route after ten passes, 0 by sign-off's routing check, which failed in the run only on its stale pending row and passed 5 of 5 with `--only lvs,routing` after the row was taken out (R21: 54 and 52; R17 before the ECO: 83 and 65) | R23, ECO stage, `make signoff` and `signoff run --only lvs,routing` |
+| LVS (`lvs`) | no open, short or port miss | no short; the item failed in the run only on its stale pending row, and `--only lvs,routing` passed 7 of 7 after the row was taken out (R21: 11 shorts) | R23, `make signoff` and `signoff run --only lvs,routing` |
 | DRC (`drc`) | no violation | pass | R23, `make signoff` |
 | window read path wire | at most 100 um routed | 96.0 um routed, none of 512 over 100 um (R21: 96.3 um; R17: 96.7 um; 74.0 um by placement) on the bit-plane floorplan; R2's single region: 451.8 um, 510 over 100 um | R23, layout check on the final database |
 
