@@ -262,11 +262,55 @@ signoff-function:
 reset-x:
 	bash scripts/check_reset_x.sh $(BUILD)/reset_x
 
+# Command link with its resets taken one edge apart, at 16 and 12 taps
+.PHONY: link-reset
+link-reset:
+	bash scripts/check_link_reset.sh $(BUILD)/link_reset
+
 # Reference model tests
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-test: model-test reset-x signoff-function
+# Testbench at 12 taps
+# The define lets the bench pass its TAPS to the design, which the sign-off
+# bench may not do. Every run of design.json takes part except the workload,
+# whose limit of 140 Mpixel/s holds only at 16 taps.
+BENCH12_DIR := $(BUILD)/bench12
+KIT_SEQUENTIAL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench12
+bench12:
+	@mkdir -p $(BENCH12_DIR)
+	@echo "bench12: building the testbench at TAPS = 12, log in $(BENCH12_DIR)/build.log"
+	@start=$$(date +%s); \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --x-initial unique --x-assign unique --top-module caelum_dcf_tb \
+	  -GTAPS=12 -DBENCH_SETS_TAPS -Mdir $(BENCH12_DIR)/obj $(KIT_SEQUENTIAL) tb/models/*.sv \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/caelum_dcf_tb.sv \
+	  > $(BENCH12_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(BENCH12_DIR)/build.log; echo "bench12: build failed"; exit 1; }; \
+	echo "bench12: built in $$(( $$(date +%s) - start )) s"
+	@period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	failed=""; \
+	runs=0; \
+	while IFS= read -r plusargs; do \
+	  runs=$$(( runs + 1 )); \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH12_DIR)/run.$$name.log; \
+	  status=0; \
+	  $(BENCH12_DIR)/obj/Vcaelum_dcf_tb +verilator+seed+1 $$plusargs +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	    echo "bench12: $$name passed"; \
+	  else \
+	    grep -m 1 'BENCH FAIL' $$log || tail -n 5 $$log; \
+	    echo "bench12: $$name FAILED, log in $$log"; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done < <($(PYTHON) -c 'import json; print("\n".join(run for run in json.load(open("design.json"))["bench"]["plusargs"] if "test=workload" not in run))'); \
+	if [ -n "$$failed" ]; then echo "bench12: failed:$$failed"; exit 1; fi; \
+	if [ $$runs -eq 0 ]; then echo "bench12: design.json lists no runs"; exit 1; fi; \
+	echo "bench12: all $$runs runs passed"
+
+test: model-test reset-x link-reset signoff-function bench12
 
 # Scan shift through every chain of the final netlist
 scan-shift: final
@@ -350,7 +394,7 @@ ci-floorplan: place-legal
 # The function checks need only the sources, so they run beside the flow,
 # and the checks of the placed database run beside each other. Each part
 # prints its output when it ends, so the parts' lines do not mix.
-CI_PARTS := model-test reset-x signoff-function ci-place-checks ci-grid-VDD ci-grid-VSS ci-early ci-floorplan
+CI_PARTS := model-test reset-x link-reset signoff-function bench12 ci-place-checks ci-grid-VDD ci-grid-VSS ci-early ci-floorplan
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j $(words $(CI_PARTS)) $(CI_PARTS)
 

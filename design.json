@@ -69,6 +69,7 @@
       "+test=pairing",
       "+test=errors",
       "+test=drift",
+      "+test=clamp",
       "+test=tall",
       "+test=regs"
     ]

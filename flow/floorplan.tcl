@@ -480,7 +480,7 @@ foreach inst $window_flops {
 set cell_planes [dict create]
 set reader_planes [dict create]
 foreach inst $window_flops {
-  if {![regexp {pixel_store\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> slot index]} {
+  if {![regexp {(?:pixel|lead)_store\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> slot index]} {
     error "floorplan: cannot tell the bit of window flop [$inst getName]"
   }
   set plane [expr {$index % 8}]

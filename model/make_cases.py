@@ -11,7 +11,9 @@ import dcf_model as model
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
-Case = namedtuple("Case", "name width height frames seed left right disparity slant clamps_all_edges summary")
+# A grid is a mapping to quantize, or a list of node rows as they are loaded
+Case = namedtuple("Case", "name width height frames seed left right disparity slant clamps_all_edges summary "
+                          "random_pixels", defaults=(False,))
 
 
 def homography(cx, cy, angle=0.0, scale_x=1.0, scale_y=1.0, shift_x=0.0, shift_y=0.0, tilt_x=0.0, tilt_y=0.0):
@@ -56,6 +58,20 @@ def grid_nodes(mapping, width, height):
             row.append((math.floor((raw_x - x) * 16 + 0.5), math.floor((raw_y - y) * 16 + 0.5)))
         nodes.append(row)
     return nodes
+
+
+def fixed_nodes(rows):
+    """Return a grid from node rows given as (dx, dy) lists of 21 columns, the last row repeated below."""
+    nodes = []
+    for j in range(model.NODE_ROWS):
+        dx, dy = rows[min(j, len(rows) - 1)]
+        nodes.append(list(zip(dx, dy)))
+    return nodes
+
+
+def edge_nodes(dx, dy_first, dy_rest):
+    """Return a grid with one dx everywhere and dy_first at node column 0, dy_rest elsewhere."""
+    return fixed_nodes([([dx] * model.NODE_COLUMNS, [dy_first] + [dy_rest] * (model.NODE_COLUMNS - 1))])
 
 
 def node_offset(nodes, x, y):
@@ -117,6 +133,12 @@ def raw_frame(case, nodes, scene, camera, frame):
     return image
 
 
+def random_frame(case, camera, frame):
+    """Return one raw frame of uniform random pixels."""
+    rng = random.Random(case.seed * 1000 + frame * 10 + camera)
+    return [[rng.randrange(256) for _ in range(case.width)] for _ in range(case.height)]
+
+
 def clamp_counts(nodes, width, height):
     """Count rectified pixels whose raw position clamps at each edge."""
     counts = {"left": 0, "right": 0, "top": 0, "bottom": 0}
@@ -140,8 +162,8 @@ def write_case(case, root):
 
     # Check both grids before anything is written
     grids = []
-    for side, mapping in (("left", case.left), ("right", case.right)):
-        nodes = grid_nodes(mapping, case.width, case.height)
+    for side, grid in (("left", case.left), ("right", case.right)):
+        nodes = grid if isinstance(grid, list) else grid_nodes(grid, case.width, case.height)
         violations = model.check_grid(nodes, case.height)
         if violations:
             first = violations[0]
@@ -159,7 +181,10 @@ def write_case(case, root):
     for frame in range(case.frames):
         scene = make_scene(case.seed * 100 + frame)
         for camera, nodes in enumerate(grids):
-            image = raw_frame(case, nodes, scene, camera, frame)
+            if case.random_pixels:
+                image = random_frame(case, camera, frame)
+            else:
+                image = raw_frame(case, nodes, scene, camera, frame)
             raw[camera].extend(model.pack_beats(image))
             for row in model.rectify(nodes, image, case.width, case.height):
                 rect[camera].extend(row)
@@ -175,6 +200,18 @@ def write_case(case, root):
         write_hex(folder / f"rect_{side}.hex", rect[camera], 2)
     print(f"  written to {folder}", flush=True)
 
+
+ZERO_GRID = fixed_nodes([([0] * model.NODE_COLUMNS, [0] * model.NODE_COLUMNS)])
+
+# Node rows 0 and 1 (dx, dy) of a grid whose row 0 clamps 45 pixels at the left edge
+RUN128_ROWS = [
+    ([-377, -858, -1370, -1771, -2283, -2283, -2147, -2147, -2595, -2595, -2595, -2211, -2723, -2502, -3014, -3380,
+      -3472, -3398, -3266, -3752, -3752],
+     [9, 31, 45, 47, 33, 54, 64, 64, 48, 64, 36, 52, 45, 64, 64, 50, 49, 26, 2, -5, 33]),
+    ([-300, -178, 206, 444, 828, 316, 316, -196, -708, -708, -324, -106, -409, -34, -384, -846, -1234, -1338, -1850,
+      -2327, -2030],
+     [-11, 7, -30, -49, -64, -64, -64, -63, -63, -21, -20, -14, -44, -25, -32, -11, -12, -15, -20, 0, 44]),
+]
 
 CASES = [
     Case("short64", 64, 16, 3, 1,
@@ -202,6 +239,22 @@ CASES = [
          homography(640, 400, angle=-0.0018, scale_x=0.997, scale_y=0.997, shift_x=2.5, shift_y=-0.9,
                     tilt_x=-1e-6, tilt_y=2e-6),
          23, 0.01, False, "full-width rows of a 1280x800 stereo grid, the sustained workload"),
+    Case("clamp_run64", 64, 16, 1, 1235323, edge_nodes(-576, 17, 15), ZERO_GRID, 0, 0.0, False,
+         "left grid dx = -576, dy = 17 then 15: x = 0 to 35 clamp to raw column 0, and 52 positions of a row "
+         "read its segment (L(51, 0) = 129, beat y = 0, g = 0, x = 51, lane 0 = 29)", True),
+    Case("clamp_run64_right", 64, 16, 1, 2, ZERO_GRID, edge_nodes(-576, 17, 15), 0, 0.0, False,
+         "the grid of clamp_run64 on the right camera", True),
+    Case("clamp_run128", 128, 18, 1, 3, fixed_nodes(RUN128_ROWS), ZERO_GRID, 0, 0.0, False,
+         "left grid whose row 0 clamps 45 pixels at a step near 0.5, then rises", True),
+    Case("clamp_rows64", 64, 16, 1, 3327, edge_nodes(-448, -17, 25), ZERO_GRID, 0, 0.0, False,
+         "left grid dx = -448, dy = -17 then 25: x = 0 to 27 of row 2 read raw rows 0 to 3 of column 0 "
+         "(beat y = 2, g = 0, x = 27, lane 0 = 8)", True),
+    Case("clamp_rows64_falling", 64, 16, 1, 5, edge_nodes(-448, 17, -25), ZERO_GRID, 0, 0.0, False,
+         "as clamp_rows64 with y falling (dy = 17 then -25)", True),
+    Case("clamp_rows64_edge_right", 64, 16, 1, 6, ZERO_GRID, edge_nodes(448, -24, 18), 0, 0.0, False,
+         "right grid dx = 448, dy = -24 then 18: x = 36 to 63 clamp to raw column 63 while y rises", True),
+    Case("clamp_rows64_edge_falling", 64, 16, 1, 7, edge_nodes(448, 24, -18), ZERO_GRID, 0, 0.0, False,
+         "left grid dx = 448, dy = 24 then -18: x = 36 to 63 clamp to raw column 63 while y falls", True),
 ]
 
 README = """\
@@ -217,7 +270,9 @@ Regenerate the cases from the repository root with::
 The script refuses to write a case whose grid breaks a calibration rule.
 Raw frames show a synthetic scene of gratings plus noise, rendered through the
 inverse of each camera's grid, and the right camera sees the scene shifted by
-the stated disparity, so most costs stay below saturation.
+the stated disparity, so most costs stay below saturation. The clamp cases
+hold uniform random pixels instead, and their grids are given as node values,
+with zeros on the other camera.
 
 .. list-table::
    :header-rows: 1
@@ -232,16 +287,18 @@ the stated disparity, so most costs stay below saturation.
 
 
 def disparity_range(case):
+    if case.random_pixels:
+        return "none (random pixels)"
     if not case.slant:
-        return f"{case.disparity}"
-    return f"{case.disparity} to {round(case.disparity + case.slant * (case.width - 1))}"
+        return f"{case.disparity} px"
+    return f"{case.disparity} to {round(case.disparity + case.slant * (case.width - 1))} px"
 
 
 def main():
     for case in CASES:
         write_case(case, CASES_DIR)
     rows = "".join(f"   * - {case.name}\n     - {case.width} x {case.height}\n     - {case.frames}\n"
-                   f"     - {disparity_range(case)} px\n"
+                   f"     - {disparity_range(case)}\n"
                    f"     - {case.summary}\n" for case in CASES)
     (CASES_DIR / "README.rst").write_text(README.format(rows=rows.rstrip("\n")))
     print(f"README written, {len(CASES)} cases", flush=True)

@@ -59,8 +59,11 @@ module caelum_dcf #(
   logic core_rst;
   logic apb_rst_n;
   logic apb_rst;
+  logic core_rst_pclk_n;
+  logic apb_rst_clk_n;
   logic link_rst_clk_n;
   logic link_rst_pclk_n;
+  logic link_clear;
 
   // Port slices to ingress
   logic [31:0]  slice_tdata_left;
@@ -201,8 +204,7 @@ module caelum_dcf #(
   logic                 grid_error_flag;
   logic                 image_valid;
 
-  // Synchronize the resets. The command link is held in reset by either port
-  // reset, in both domains.
+  // Synchronize the resets
   dcf_reset_sync core_reset_sync (
     .clk        (clk),
     .port_rst_n (rst_n),
@@ -217,19 +219,31 @@ module caelum_dcf #(
     .rst_n      (apb_rst_n)
   );
 
-  dcf_reset_sync link_reset_sync_clk (
-    .clk        (clk),
-    .port_rst_n (rst_n & presetn),
+  // Bring each port reset into the other domain on a local edge
+  dcf_reset_sync #(
+    .LOCAL_ASSERT (1'b1)
+  ) core_reset_sync_pclk (
+    .clk        (pclk),
+    .port_rst_n (rst_n),
     .test_mode  (test_mode),
-    .rst_n      (link_rst_clk_n)
+    .rst_n      (core_rst_pclk_n)
   );
 
-  dcf_reset_sync link_reset_sync_pclk (
-    .clk        (pclk),
-    .port_rst_n (rst_n & presetn),
+  dcf_reset_sync #(
+    .LOCAL_ASSERT (1'b1)
+  ) apb_reset_sync_clk (
+    .clk        (clk),
+    .port_rst_n (presetn),
     .test_mode  (test_mode),
-    .rst_n      (link_rst_pclk_n)
+    .rst_n      (apb_rst_clk_n)
   );
+
+  // Hold the command link in reset while either domain is in reset. The APB
+  // side takes the slave's own synchronizer output, so the link leaves reset
+  // on the same edge as the slave.
+  assign link_rst_clk_n  = core_rst_n & apb_rst_clk_n;
+  assign link_rst_pclk_n = apb_rst_n & core_rst_pclk_n;
+  assign link_clear      = ~apb_rst_n & ~core_rst_pclk_n;
 
   assign core_rst = ~core_rst_n;
   assign apb_rst  = ~apb_rst_n;
@@ -623,6 +637,7 @@ module caelum_dcf #(
   dcf_cdc cdc (
     .pclk               (pclk),
     .link_rst_pclk_n    (link_rst_pclk_n),
+    .link_clear         (link_clear),
     .request            (request),
     .request_op         (request_op),
     .request_camera     (request_camera),

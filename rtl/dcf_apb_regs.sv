@@ -263,7 +263,7 @@ module dcf_apb_regs (
     if (rst) begin
       rdata_low  <= '0;
       rdata_high <= '0;
-    end else if (waiting && response && table_in_flight && !response_error && table_op == 2'd2) begin
+    end else if (waiting && response && table_in_flight && !response_error && !link_rst && table_op == 2'd2) begin
       rdata_low  <= response_rdata[31:0];
       rdata_high <= response_rdata[63:32];
     end

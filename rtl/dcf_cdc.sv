@@ -3,6 +3,7 @@
 module dcf_cdc (
   input  logic        pclk,
   input  logic        link_rst_pclk_n,
+  input  logic        link_clear,
   input  logic        request,
   input  logic [1:0]  request_op,
   input  logic        request_camera,
@@ -33,10 +34,14 @@ module dcf_cdc (
   input  logic        image_valid
 );
 
+  logic command_valid;
   logic request_toggle;
   logic request_sync;
   logic request_seen;
+  logic request_event;
+  logic skip;
   logic ack_toggle;
+  logic ack_error;
   logic ack_sync;
   logic ack_seen;
 
@@ -50,59 +55,78 @@ module dcf_cdc (
     end
   end
 
-  // Clear both toggles asynchronously with the link reset. Whichever side
-  // leaves reset first then sees the other side's toggle at zero, so no stale
-  // request or acknowledge is taken after a reset of either domain.
-  dcf_handshake_flop request_flop (
-    .clk   (pclk),
-    .set_n (link_rst_pclk_n),
-    .d     (request_toggle ^ request),
-    .q     (request_toggle)
-  );
+  // Send the request toggle. A reset of one domain alone leaves both toggles
+  // as they are, so neither side sees a toggle that no command made. Only
+  // while both domains are in reset is the held command marked void, and the
+  // toggle cleared one edge later. The core refuses a void command without
+  // running it.
+  always_ff @(posedge pclk) begin
+    if (link_clear) begin
+      command_valid <= 1'b0;
+    end else if (request) begin
+      command_valid <= 1'b1;
+    end
+  end
 
+  always_ff @(posedge pclk) begin
+    if (link_clear && !command_valid) begin
+      request_toggle <= 1'b0;
+    end else if (request) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  // Take the request in the core
   dcf_sync request_sync_flops (
     .clk   (clk),
-    .rst_n (link_rst_clk_n),
+    .rst_n (1'b1),
     .d     (request_toggle),
     .q     (request_sync)
   );
 
   always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+  end
+
+  assign request_event = request_sync ^ request_seen;
+  assign command       = request_event & link_rst_clk_n & command_valid;
+  assign skip          = request_event & link_rst_clk_n & ~command_valid;
+
+  // Return the acknowledge with the held reply. While the link is in reset,
+  // the acknowledge follows the request toggle and marks an error, so a
+  // command cut off by a reset is refused and not lost. A void command is
+  // refused at once.
+  always_ff @(posedge clk) begin
     if (!link_rst_clk_n) begin
-      request_seen <= 1'b0;
+      ack_toggle <= request_sync;
+      if (request_sync != ack_toggle) begin
+        ack_error <= 1'b1;
+      end
     end else begin
-      request_seen <= request_sync;
+      ack_toggle <= ack_toggle ^ reply ^ skip;
+      if (skip) begin
+        ack_error <= 1'b1;
+      end else if (reply) begin
+        ack_error <= reply_error;
+      end
     end
   end
 
-  assign command = request_sync ^ request_seen;
-
-  // Return the acknowledge with the held reply
-  dcf_handshake_flop ack_flop (
-    .clk   (clk),
-    .set_n (link_rst_clk_n),
-    .d     (ack_toggle ^ reply),
-    .q     (ack_toggle)
-  );
-
+  // Take the acknowledge on the APB side
   dcf_sync ack_sync_flops (
     .clk   (pclk),
-    .rst_n (link_rst_pclk_n),
+    .rst_n (1'b1),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
   always_ff @(posedge pclk) begin
-    if (!link_rst_pclk_n) begin
-      ack_seen <= 1'b0;
-    end else begin
-      ack_seen <= ack_sync;
-    end
+    ack_seen <= ack_sync;
   end
 
   assign response       = ack_sync ^ ack_seen;
   assign response_rdata = reply_rdata;
-  assign response_error = reply_error;
+  assign response_error = ack_error;
   assign request_busy   = request_toggle ^ ack_seen;
 
   // Synchronize the status flags

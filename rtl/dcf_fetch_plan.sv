@@ -5,7 +5,7 @@ module dcf_fetch_plan #(
   parameter int GROUPS      = 8,
   parameter int RIGHT       = 1,
   parameter int QUEUE_DEPTH = 48,
-  parameter int PLAN_DEPTH  = 4
+  parameter int PLAN_DEPTH  = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -53,6 +53,7 @@ module dcf_fetch_plan #(
   localparam int LOOKAHEAD = 8;
   localparam int PLAN_W    = $clog2(PLAN_DEPTH);
   localparam int GROUP_W   = GROUPS > 1 ? $clog2(GROUPS) : 1;
+  localparam int HELD      = RIGHT != 0 ? TAPS - 1 : 0;
 
   // A legal grid keeps x0 on the lead column, so the lead stands for it
   typedef struct packed {
@@ -74,11 +75,15 @@ module dcf_fetch_plan #(
     logic [15:0] upper;
   } plan_t;
 
-  // Open segment: lowest raw row and, per column, whether the column's own
-  // lowest row equals it. The next segment is open only at its column 0.
+  // Open plan: lowest raw row, whether a reader sits one row above it, and
+  // per column whether the column's own lowest row equals it. A seeded plan
+  // was opened again for the same columns while the taps still held
+  // positions of the plan before it.
   typedef struct packed {
     logic        valid;
     logic        closed;
+    logic        seeded;
+    logic        high;
     logic [4:0]  tag;
     logic [6:0]  segment;
     logic [9:0]  rect_row;
@@ -87,19 +92,41 @@ module dcf_fetch_plan #(
     logic [15:0] touched;
   } open_t;
 
+  // Column 0 of the next segment, read by positions at column 15
   typedef struct packed {
     logic       open;
     logic       closed;
+    logic       high;
     logic [9:0] base;
   } next_t;
+
+  // Rows of the positions that the taps still hold
+  logic [9:0]         last_row;
+  logic [4:0]         age [5];
+  logic [4:0]         aged [5];
+  logic [10:0]        row_delta;
+  logic               held_below;
+  logic               held_above;
+  logic [9:0]         seed_base;
+  logic               seed_high;
 
   // Accumulators
   open_t              current;
   next_t              following;
   logic [4:0]         tag_free;
   logic [4:0]         plan_tag;
+  logic [4:0]         reopen_tag;
   open_t              start;
   next_t              start_following;
+  logic               start_empty;
+  logic               use_current;
+  logic               use_following;
+  logic [10:0]        current_step;
+  logic [10:0]        following_step;
+  logic               current_fits;
+  logic               following_fits;
+  open_t              added;
+  open_t              reseeded;
   open_t              updated;
   next_t              updated_following;
   logic [3:0]         lead_column;
@@ -108,27 +135,39 @@ module dcf_fetch_plan #(
   logic               crossing;
   logic               lower;
   logic               same;
+  logic               fits;
+  logic               follow_lower;
+  logic               follow_same;
+  logic               follow_fits;
+  logic               split;
 
   // Plan pushes
   logic               push_old;
+  logic               push_start;
+  logic               push_start_following;
   logic               push_updated;
   logic               push_following;
+  logic [4:0]         push_wanted;
+  logic [2:0]         take_count;
   open_t              after_current;
   next_t              after_following;
   plan_t              plan_after;
   logic               force_close;
   logic               force_current;
   logic               force_following;
-  logic [1:0]         push_count;
-  plan_t              push_data [2];
+  logic [2:0]         push_count;
+  plan_t              push_data [4];
+  plan_t              push_candidates [5];
   plan_t              plan_old;
+  plan_t              plan_start;
+  plan_t              plan_start_following;
   plan_t              plan_updated;
   plan_t              plan_following;
   plan_t              plan_waiting;
 
   // Plan queue, written one cycle after the closes
-  logic [1:0]         pending_count;
-  plan_t              pending_data [2];
+  logic [2:0]         pending_count;
+  plan_t              pending_data [4];
   logic [PLAN_W:0]    plan_fill;
   logic [PLAN_W:0]    plan_fill_next;
   plan_t              plans [PLAN_DEPTH];
@@ -176,49 +215,195 @@ module dcf_fetch_plan #(
   assign reads_next  = lead_column == 4'd15 && pos_next_segment;
   assign crossing    = !pos_first && pos_lead[10:4] != current.segment;
 
-  // Open a new segment at a sweep start or when the lead crosses into the next one
+  // Age of the last position at each row from two below the last row to two
+  // above it. The taps hold the last HELD positions besides this one, and on
+  // a legal grid their rows lie within one row of this position's.
+  function automatic logic [4:0] older(input logic [4:0] value);
+    return value == 5'd31 ? value : value + 5'd1;
+  endfunction
+
+  assign row_delta = {1'b0, pos_row} - {1'b0, last_row};
+
+  always_comb begin
+    held_below = 1'b0;
+    held_above = 1'b0;
+    for (int j = 0; j < 5; j++) begin
+      aged[j] = 5'd31;
+    end
+    case (row_delta)
+      11'h7FE: begin
+        for (int j = 2; j < 5; j++) aged[j] = older(age[j - 2]);
+      end
+      11'h7FF: begin
+        held_below = age[0] <= 5'(HELD);
+        held_above = age[2] <= 5'(HELD);
+        for (int j = 1; j < 5; j++) aged[j] = older(age[j - 1]);
+      end
+      11'h000: begin
+        held_below = age[1] <= 5'(HELD);
+        held_above = age[3] <= 5'(HELD);
+        for (int j = 0; j < 5; j++) aged[j] = older(age[j]);
+      end
+      11'h001: begin
+        held_below = age[2] <= 5'(HELD);
+        held_above = age[4] <= 5'(HELD);
+        for (int j = 0; j < 4; j++) aged[j] = older(age[j + 1]);
+      end
+      11'h002: begin
+        for (int j = 0; j < 3; j++) aged[j] = older(age[j + 2]);
+      end
+      default: ;
+    endcase
+    if (pos_first) begin
+      held_below = 1'b0;
+      held_above = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        aged[j] = 5'd31;
+      end
+    end
+    aged[2] = 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      last_row <= '0;
+      for (int j = 0; j < 5; j++) begin
+        age[j] <= 5'd31;
+      end
+    end else if (pos_take) begin
+      last_row <= pos_row;
+      for (int j = 0; j < 5; j++) begin
+        age[j] <= aged[j];
+      end
+    end
+  end
+
+  assign seed_base = held_below ? pos_row - 10'd1 : pos_row;
+  assign seed_high = held_below | held_above;
+
+  // Open a plan at a sweep start, when the lead crosses into the next
+  // segment, or again for the same columns after an early close. A plan
+  // opened again reads the lead's columns into the window once more, so it
+  // also covers the rows of the positions that the taps still hold.
+  assign reopen_tag = current.tag + 5'd1 + 5'(following.open);
+
   always_comb begin
     start           = current;
     start_following = following;
     if (pos_first) begin
-      start.valid     = 1'b1;
-      start.closed    = 1'b0;
-      start.tag       = tag_free;
-      start.segment   = pos_lead[10:4];
-      start.rect_row  = pos_rect_row;
-      start.base      = '1;
-      start.equal     = '0;
-      start.touched   = '0;
+      start          = '0;
+      start.valid    = 1'b1;
+      start.tag      = tag_free;
+      start.segment  = pos_lead[10:4];
+      start.rect_row = pos_rect_row;
       start_following = '0;
-    end else if (crossing) begin
-      start.closed    = following.open & following.closed;
-      start.tag       = current.tag + 5'd1;
-      start.segment   = pos_lead[10:4];
-      start.base      = following.open ? following.base : '1;
-      start.equal     = {15'd0, following.open};
-      start.touched   = {15'd0, following.open};
+    end else if (crossing && !following.closed) begin
+      start          = '0;
+      start.valid    = 1'b1;
+      start.tag      = current.tag + 5'd1;
+      start.segment  = pos_lead[10:4];
+      start.rect_row = current.rect_row;
+      start.high     = following.high;
+      start.base     = following.base;
+      start.equal    = {15'd0, following.open};
+      start.touched  = {15'd0, following.open};
+      start_following = '0;
+    end else if (crossing || current.closed) begin
+      start          = '0;
+      start.valid    = 1'b1;
+      start.seeded   = 1'b1;
+      start.high     = seed_high;
+      start.tag      = reopen_tag;
+      start.segment  = pos_lead[10:4];
+      start.rect_row = current.rect_row;
+      start.base     = seed_base;
+      start.equal    = reads;
+      start.touched  = reads;
       start_following = '0;
     end
   end
 
-  // Add the position's raw row to both segments
-  assign lower = pos_row < start.base;
-  assign same  = pos_row == start.base;
+  // Check that every reader of the plan keeps floor(y) within base and
+  // base + 1, and the same for column 0 of the next segment. The rows are
+  // compared with the stored bases beside the choice of plan, so the check
+  // does not wait for it. A plan opened again already holds the position.
+  assign use_current   = !pos_first && !crossing && !current.closed;
+  assign use_following = !pos_first && crossing && !following.closed;
+  assign current_step  = {1'b0, pos_row} - {1'b0, current.base};
+  assign following_step = {1'b0, pos_row} - {1'b0, following.base};
+
+  assign current_fits   = current.touched == '0 || current_step == 11'd0 || current_step == 11'd1 ||
+                          (current_step == 11'h7FF && !current.high);
+  assign following_fits = !following.open || following_step == 11'd0 || following_step == 11'd1 ||
+                          (following_step == 11'h7FF && !following.high);
 
   always_comb begin
-    updated           = start;
-    updated_following = start_following;
-    if (!start.closed) begin
-      updated.base    = lower ? pos_row : start.base;
-      updated.equal   = lower ? reads : (same ? start.equal | reads : start.equal);
-      updated.touched = start.touched | reads;
+    if (use_current) begin
+      start_empty = current.touched == '0;
+      lower       = current_step[10];
+      same        = current_step == 11'd0;
+      fits        = current_fits;
+      follow_fits = !reads_next || following_fits;
+    end else if (use_following) begin
+      start_empty = !following.open;
+      lower       = following_step[10];
+      same        = following_step == 11'd0;
+      fits        = following_fits;
+      follow_fits = 1'b1;
+    end else begin
+      start_empty = pos_first;
+      lower       = 1'b0;
+      same        = 1'b1;
+      fits        = 1'b1;
+      follow_fits = 1'b1;
     end
+  end
+
+  assign follow_lower = following_step[10];
+  assign follow_same  = following_step == 11'd0;
+
+  // A position that does not fit closes the plan and opens it again
+  assign split = !(fits && follow_fits);
+
+  always_comb begin
+    added = start;
+    if (start_empty || lower) begin
+      added.base  = pos_row;
+      added.equal = reads;
+    end else if (same) begin
+      added.equal = start.equal | reads;
+    end
+    added.high    = start_empty ? 1'b0 : (same ? start.high : 1'b1);
+    added.touched = start.touched | reads;
+  end
+
+  always_comb begin
+    reseeded         = '0;
+    reseeded.valid   = 1'b1;
+    reseeded.seeded  = 1'b1;
+    reseeded.high    = seed_high;
+    reseeded.tag     = start.tag + 5'd1 + 5'(start_following.open);
+    reseeded.segment = start.segment;
+    reseeded.rect_row = start.rect_row;
+    reseeded.base    = seed_base;
+    reseeded.equal   = reads;
+    reseeded.touched = reads;
+  end
+
+  assign updated = split ? reseeded : added;
+
+  always_comb begin
+    updated_following = split ? '0 : start_following;
     if (reads_next) begin
       updated_following.open = 1'b1;
-      if (!start_following.open) begin
-        updated_following.base = pos_row;
-      end else if (!start_following.closed && pos_row < start_following.base) begin
-        updated_following.base = pos_row;
+      if (split || !start_following.open) begin
+        updated_following.base = updated.seeded ? seed_base : pos_row;
+        updated_following.high = updated.seeded ? seed_high : 1'b0;
+      end else begin
+        if (follow_lower) begin
+          updated_following.base = pos_row;
+        end
+        updated_following.high = follow_same ? start_following.high : 1'b1;
       end
     end
   end
@@ -239,18 +424,22 @@ module dcf_fetch_plan #(
 
   // Plans {rect_row, base, segment, upper}: columns whose lowest row is
   // above the base keep rows b+1..b+3
-  assign plan_old       = {current.rect_row, current.base, current.segment, current.touched & ~current.equal};
-  assign plan_updated   = {updated.rect_row, updated.base, updated.segment, updated.touched & ~updated.equal};
-  assign plan_following = {updated.rect_row, updated_following.base, updated.segment + 7'd1, 16'd0};
-  assign plan_after     = {after_current.rect_row, after_current.base, after_current.segment,
-                           after_current.touched & ~after_current.equal};
-  assign plan_waiting   = {after_current.rect_row, after_following.base, after_current.segment + 7'd1, 16'd0};
+  assign plan_old             = {current.rect_row, current.base, current.segment, current.touched & ~current.equal};
+  assign plan_start           = {start.rect_row, start.base, start.segment, start.touched & ~start.equal};
+  assign plan_start_following = {start.rect_row, start_following.base, start.segment + 7'd1, 16'd0};
+  assign plan_updated         = {updated.rect_row, updated.base, updated.segment, updated.touched & ~updated.equal};
+  assign plan_following       = {updated.rect_row, updated_following.base, updated.segment + 7'd1, 16'd0};
+  assign plan_after           = {after_current.rect_row, after_current.base, after_current.segment,
+                                 after_current.touched & ~after_current.equal};
+  assign plan_waiting         = {after_current.rect_row, after_following.base, after_current.segment + 7'd1, 16'd0};
 
-  assign push_old       = pos_take && crossing && current.valid && !current.closed;
-  assign push_updated   = pos_take && pos_last && !updated.closed;
-  assign push_following = pos_take && pos_last && updated_following.open && !updated_following.closed;
+  assign push_old             = pos_take && crossing && current.valid && !current.closed;
+  assign push_start           = pos_take && split;
+  assign push_start_following = pos_take && split && start_following.open && !start_following.closed;
+  assign push_updated         = pos_take && pos_last;
+  assign push_following       = pos_take && pos_last && updated_following.open;
 
-  // Close the open segments early when the generator is a full queue ahead
+  // Close the open plans early when the generator is a full queue ahead
   // and a position a few places behind the head needs one of them. This
   // happens only on long runs at a clamped edge, where the lead stops
   // moving. It avoids a deadlock, and the lookahead hides the fetch latency.
@@ -266,21 +455,34 @@ module dcf_fetch_plan #(
   end
 
   // The lookahead flag is one cycle old, so skip a cycle that follows a close
-  assign force_close     = peek_waits && pending_count == 2'd0 && !push_old && !push_updated && !push_following &&
+  assign push_wanted     = {push_following, push_updated, push_start_following, push_start, push_old};
+  assign take_count      = 3'(push_wanted[0]) + 3'(push_wanted[1]) + 3'(push_wanted[2]) + 3'(push_wanted[3]) +
+                           3'(push_wanted[4]);
+  assign force_close     = peek_waits && pending_count == 3'd0 && take_count == 3'd0 &&
                            plan_fill <= (PLAN_W + 1)'(PLAN_DEPTH - 2);
   assign force_current   = force_close && after_current.valid && !after_current.closed;
   assign force_following = force_close && after_following.open && !after_following.closed;
 
-  // Order the pushes by tag
+  // Order the pushes by tag, at most four from one take
+  assign push_candidates = '{plan_old, plan_start, plan_start_following, plan_updated, plan_following};
+
   always_comb begin
+    logic [2:0] slot;
+    slot = '0;
+    for (int i = 0; i < 4; i++) begin
+      push_data[i] = plan_waiting;
+    end
     if (force_current || force_following) begin
-      push_count   = 2'(force_current) + 2'(force_following);
+      push_count   = 3'(force_current) + 3'(force_following);
       push_data[0] = force_current ? plan_after : plan_waiting;
-      push_data[1] = plan_waiting;
     end else begin
-      push_count   = 2'(push_old) + 2'(push_updated) + 2'(push_following);
-      push_data[0] = push_old ? plan_old : (push_updated ? plan_updated : plan_following);
-      push_data[1] = push_old ? plan_updated : plan_following;
+      push_count = take_count;
+      for (int i = 0; i < 5; i++) begin
+        if (push_wanted[i] && slot < 3'd4) begin
+          push_data[slot[1:0]] = push_candidates[i];
+          slot = slot + 3'd1;
+        end
+      end
     end
   end
 
@@ -316,7 +518,7 @@ module dcf_fetch_plan #(
   assign fetch_segment  = plan_head.segment;
   assign fetch_upper    = plan_head.upper;
 
-  // Queue plans, up to two writes a cycle from the registered closes
+  // Queue plans, up to four writes a cycle from the registered closes
   assign plan_count_next = plan_count + (PLAN_W + 1)'(pending_count) - (PLAN_W + 1)'(fetch_accept);
   assign plan_fill       = plan_count + (PLAN_W + 1)'(pending_count);
   assign plan_fill_next  = plan_count_next + (PLAN_W + 1)'(push_count);
@@ -330,8 +532,9 @@ module dcf_fetch_plan #(
   end
 
   always_ff @(posedge clk) begin
-    pending_data[0] <= push_data[0];
-    pending_data[1] <= push_data[1];
+    for (int i = 0; i < 4; i++) begin
+      pending_data[i] <= push_data[i];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -351,11 +554,10 @@ module dcf_fetch_plan #(
   end
 
   always_ff @(posedge clk) begin
-    if (pending_count != 2'd0) begin
-      plans[plan_write] <= pending_data[0];
-    end
-    if (pending_count == 2'd2) begin
-      plans[plan_write + PLAN_W'(1)] <= pending_data[1];
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < pending_count) begin
+        plans[plan_write + PLAN_W'(i)] <= pending_data[i];
+      end
     end
   end
 
@@ -456,7 +658,7 @@ module dcf_fetch_plan #(
         end
       end
       stall <= queue_count_next == (QUEUE_W + 1)'(QUEUE_DEPTH) ||
-               plan_fill_next > (PLAN_W + 1)'(PLAN_DEPTH - 2);
+               plan_fill_next > (PLAN_W + 1)'(PLAN_DEPTH - 4);
     end
   end
 

@@ -103,10 +103,12 @@ module dcf_read_path #(
   logic [4:0]    address_lead;
   logic [4:0]    previous_lead;
   logic [4:0]    address_segment;
+  logic [4:0]    previous_segment;
   logic          address_first;
   logic [1:0]    address_step;
   logic          slide;
   logic          slide_two;
+  logic          reload;
 
   logic [LATENCY-1:1] stage_valid;
   logic [TAG_W-1:0]   stage_tag [1:LATENCY-1];
@@ -230,14 +232,18 @@ module dcf_read_path #(
     address_lead    <= issue_lead;
     previous_lead   <= address_lead;
     address_segment <= issue_segment;
+    previous_segment <= address_segment;
     address_first   <= issue_first;
   end
 
   // Slide the window with the pixel that enters the read stage, by the
-  // lead's advance of 0, 1 or 2 columns
+  // lead's advance of 0, 1 or 2 columns. A pixel of a new plan also loads
+  // the lead column and the one after it again, because a plan opened again
+  // for the same segment holds other rows of them.
   assign address_step = address_lead[1:0] - previous_lead[1:0];
   assign slide        = stage_valid[1] & (address_step != 2'd0 | address_first);
   assign slide_two    = address_first | address_step == 2'd2;
+  assign reload       = stage_valid[1] & address_segment != previous_segment;
 
   dcf_window_rf #(
     .COLS (COLS)
@@ -247,6 +253,7 @@ module dcf_read_path #(
     .scan_en     (scan_en),
     .slide       (slide),
     .slide_two   (slide_two),
+    .reload      (reload),
     .column_low  (column_low),
     .column_high (column_high),
     .window      (window)

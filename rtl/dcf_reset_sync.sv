@@ -1,6 +1,8 @@
 // Reset synchronizer
 
-module dcf_reset_sync (
+module dcf_reset_sync #(
+  parameter bit LOCAL_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic port_rst_n,
   input  logic test_mode,
@@ -22,7 +24,24 @@ module dcf_reset_sync (
     end
   end
 
-  // Follow the port in test mode
-  assign rst_n = test_mode ? port_rst_n : held;
+  if (LOCAL_ASSERT) begin : g_local_assert
+    logic local_meta;
+    logic local_held;
+
+    // Assert on a clock edge too, for a reset that comes from another domain
+    // while this one runs. The cleared pair above still catches a pulse of any
+    // width, and these two flops move its start onto an edge, so every flop
+    // that takes this reset takes it on the same edge.
+    always_ff @(posedge clk) begin
+      local_meta <= held;
+      local_held <= local_meta;
+    end
+
+    // Follow the port in test mode
+    assign rst_n = test_mode ? port_rst_n : local_held;
+  end else begin : g_port_assert
+    // Follow the port in test mode
+    assign rst_n = test_mode ? port_rst_n : held;
+  end
 
 endmodule

@@ -46,29 +46,29 @@ reason = "the slave starts an access on apb_psel in the setup cycle and answers 
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["cdc.ack_flop.flop", "cdc.request_flop.flop", "sweep_ctrl.busy", "sweep_ctrl.frame_error_flag", "sweep_ctrl.grid_error_flag", "sweep_ctrl.image_valid"]
+from = ["cdc.ack_toggle", "cdc.request_toggle", "sweep_ctrl.busy", "sweep_ctrl.frame_error_flag", "sweep_ctrl.grid_error_flag", "sweep_ctrl.image_valid"]
 reason = "request and acknowledge toggles of the register link, and the status levels that the APB side reads, each through a two-flop dcf_sync"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-reason = "core reset, asserted at once and released through its own synchronizer in each domain that it clears"
+reason = "core reset, asserted at once in the core and on a pclk edge in the APB domain, and released through a synchronizer in each domain that it clears"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["presetn"]
-reason = "APB reset, asserted at once and released through its own synchronizer in each domain that it clears"
+reason = "APB reset, asserted at once in the APB domain and on a clk edge in the core, and released through a synchronizer in each domain that it clears"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cdc.command_addr", "cdc.command_data", "cdc.command_camera", "cdc.command_op"]
-reason = "command words held in the pclk domain from before the request toggle until its acknowledge, and taken in the clk domain only on the synchronized toggle"
+from = ["cdc.command_addr", "cdc.command_data", "cdc.command_camera", "cdc.command_op", "cdc.command_valid"]
+reason = "command words and their void mark, held in the pclk domain from before the request toggle until its acknowledge, and taken in the clk domain only on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["sweep_ctrl.reply_rdata", "sweep_ctrl.reply_error"]
+from = ["sweep_ctrl.reply_rdata", "cdc.ack_error"]
 reason = "reply words held in the clk domain from before the acknowledge toggle until the next command, and taken in the pclk domain only on the synchronized toggle"
 
 # registers that synthesis moved

@@ -1,9 +1,10 @@
 // Caelum-DCF top-level testbench
 `timescale 1ns / 1ps
 
-module caelum_dcf_tb;
+module caelum_dcf_tb #(
+  parameter int TAPS = 16
+);
 
-  localparam int TAPS = 16;
   localparam int GROUPS = (128 + TAPS - 1) / TAPS;
   localparam int GROUP_W = $clog2(GROUPS);
   localparam int MAX_RAW = 8192;
@@ -20,6 +21,9 @@ module caelum_dcf_tb;
   localparam logic [11:0] TABLE_RDATA_LO = 12'h020;
   localparam logic [11:0] TABLE_RDATA_HI = 12'h024;
   localparam logic [31:0] FRAME_SIZE_RESET = 32'h0320_0500;
+
+  // A core reset that begins this long before pready rises is ahead of any reply of the core
+  localparam real REPLY_NS = 20.0;
 
   // beats the camera port slice can take ahead of the ingress
   localparam int SLICE_BEATS = 2;
@@ -67,7 +71,13 @@ module caelum_dcf_tb;
 
   logic [7:0] scan_out;
 
+  // Pass TAPS to the design only in the build that defines BENCH_SETS_TAPS (make bench12). The sign-off
+  // bench may not override the design's parameters, so it keeps the default of 16.
+`ifdef BENCH_SETS_TAPS
+  caelum_dcf #(.TAPS(TAPS)) dut (
+`else
   caelum_dcf dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -951,6 +961,7 @@ module caelum_dcf_tb;
     table_read_in_reset(17, 0.0);
     table_read_in_reset(18, 8.0);
     table_read_reset_at_end(19);
+    table_read_cut_sweep();
     check_idle_output(200);
   endtask
 
@@ -979,9 +990,11 @@ module caelum_dcf_tb;
     table_check(1, word, grid_r[word]);
   endtask
 
-  // A table read whose reply is already crossing back when the core enters reset must still end with pslverr.
-  // Each trial times an uncut read and then lets rst_n fall in one of the core cycles of the next read's last
-  // APB cycle. Trials also start one APB cycle early and late, because the crossing can shift the end by a cycle.
+  // A table read whose reply is already crossing back when the core enters reset may complete normally, because
+  // the APB side takes the core reset through a synchronizer. One cut REPLY_NS or more before pready rises must
+  // end with pslverr. Each trial times an uncut read and then lets rst_n fall in one of the core cycles of the
+  // next read's last APB cycle. Trials also start one APB cycle early and late, because the crossing can shift
+  // the end by a cycle.
   task automatic table_read_reset_at_end(input int word);
     logic [31:0] rdata;
     logic error;
@@ -1026,15 +1039,69 @@ module caelum_dcf_tb;
       // check a read cut before pready rose
       if (reset_ns < ready_ns) begin
         cut = cut + 1;
-        if (error !== 1'b1)
-          fail($sformatf("table read with rst_n low %0.3f ns before pready rose completed without pslverr",
-                         ready_ns - reset_ns));
+        if (error !== 1'b1 && (error !== 1'b0 || reset_ns <= ready_ns - REPLY_NS))
+          fail($sformatf("table read with rst_n low %0.3f ns before pready rose completed with pslverr %b",
+                         ready_ns - reset_ns, error));
       end
     end
     $display("cycle %0d: %0d of 9 timed table reads cut by a core reset in their last cycles", cycle, cut);
     wait_status(32'h18, 32'h10, 100, "image_valid after the timed table reads");
     table_check(0, word, grid_l[word]);
     table_check(1, word, grid_r[word]);
+  endtask
+
+  // A table read cut by a core reset at any point loads TABLE_RDATA only if it completes without pslverr. rst_n
+  // falls 10 to 50 core cycles into the access phase of a read of word 201, for 1 to 20 cycles, while
+  // TABLE_RDATA holds word 200. The offsets cover more than one APB cycle on each side of the reply's crossing.
+  task automatic table_read_cut_sweep();
+    localparam logic [63:0] WORD_200 = 64'h00C8_5A5A_00C8_A5A5;
+    localparam logic [63:0] WORD_201 = 64'h00C9_5A5A_00C9_A5A5;
+    logic [31:0] rdata;
+    logic error;
+    logic [63:0] data;
+    real reset_ns;
+    real ready_ns;
+    int refused = 0;
+    table_write(0, 200, WORD_200);
+    table_write(0, 201, WORD_201);
+    for (int offset = 10; offset <= 50; offset++) begin
+      table_check(0, 200, WORD_200);
+      apb_write(TABLE_ADDR, 32'd201);
+      fork
+        // pready rose one APB cycle before the sample that saw it
+        begin
+          apb_access(TABLE_CMD, 1'b1, 32'd2, rdata, error, 400);
+          ready_ns = $realtime - 5.0;
+        end
+        begin
+          wait (apb_penable === 1'b0);
+          wait (apb_penable === 1'b1);
+          repeat (offset) @(posedge clk);
+          #(period_ns * 0.25);
+          rst_n = 1'b0;
+          reset_ns = $realtime;
+          repeat (1 + (offset - 10) % 20) @(posedge clk);
+          #(period_ns * 0.25);
+          rst_n = 1'b1;
+        end
+      join
+      apb_read(TABLE_RDATA_LO, data[31:0]);
+      apb_read(TABLE_RDATA_HI, data[63:32]);
+      if (error === 1'b1) begin
+        refused = refused + 1;
+        if (data !== WORD_200)
+          fail($sformatf("table read cut %0d cycles into its access phase ended with pslverr and changed TABLE_RDATA to %h",
+                         offset, data));
+      end else if (error !== 1'b0 || data !== WORD_201) begin
+        fail($sformatf("table read cut %0d cycles into its access phase ended with pslverr %b and TABLE_RDATA %h",
+                       offset, error, data));
+      end else if (reset_ns <= ready_ns - REPLY_NS) begin
+        fail($sformatf("table read with rst_n low %0.3f ns before pready rose completed without pslverr",
+                       ready_ns - reset_ns));
+      end
+      wait_status(32'h18, 32'h10, 100, "image_valid after a cut table read");
+    end
+    $display("cycle %0d: 41 table reads cut by a core reset, %0d of them refused", cycle, refused);
   endtask
 
   // test: APB reset alone in mid-frame
@@ -1202,6 +1269,33 @@ module caelum_dcf_tb;
     expect_output(0, KIND_FULL);
     send_pair(0, 9);
     wait_frames(1, 60000);
+  endtask
+
+  // test: clamped runs longer than the position queue, and clamped runs that need four rows of one raw column
+  // covers case 3.1. Each case has its grid on one camera and zeros on the other, and random pixels. +case=NAME
+  // runs one case folder alone.
+  task automatic test_clamp();
+    string names [$] = '{"clamp_run64", "clamp_run64_right", "clamp_run128", "clamp_rows64", "clamp_rows64_falling",
+                         "clamp_rows64_edge_right", "clamp_rows64_edge_falling"};
+    string only;
+    int number = 0;
+    if ($value$plusargs("case=%s", only))
+      names = '{only};
+    foreach (names[i]) begin
+      // disable between cases, so the grids and the frame size can change
+      if (i > 0) begin
+        apb_write(CTRL, 32'h0);
+        wait_status(32'h1, 32'h0, 100, "busy low after a clamped case");
+      end
+      setup(names[i], 1'b1);
+      for (int f = 0; f < frames; f++) begin
+        expect_output(f, KIND_FULL);
+        send_pair(f, number % 16);
+        number = number + 1;
+        wait_frames(number, 60000);
+      end
+    end
+    check_idle_output(200);
   endtask
 
   // test: frame taller than the resident rows, grid loaded twice
@@ -1419,6 +1513,7 @@ module caelum_dcf_tb;
       "pairing": test_pairing();
       "errors": test_errors();
       "drift": test_drift();
+      "clamp": test_clamp();
       "tall": test_tall();
       "regs": test_regs();
       default: fail($sformatf("unknown test %s", test_name));

@@ -256,3 +256,103 @@ def test_case_files(name):
             image = model.unpack_beats(raw[frame * pixels // 4:(frame + 1) * pixels // 4], width, height)
             expected = [pixel for row in model.rectify(nodes, image, width, height) for pixel in row]
             assert rect[frame * pixels:(frame + 1) * pixels] == expected
+
+
+# Positions that the generator holds ahead of issue
+LEAD = 48
+
+
+def case_grid(name, camera):
+    folder = CASES_DIR / name
+    width, height, _ = read_hex(folder / "meta.hex")
+    nodes = model.decode_table(read_hex(folder / f"grid_{'lr'[camera]}.hex"))
+    return nodes, width, height
+
+
+def clamped_run(nodes, width, height, y):
+    """Return the clamped positions (x, XQ, YQ) of row y, all at the left or all at the right edge."""
+    big_dx, big_dy = model.row_nodes(nodes, y)
+    run = []
+    for x in range(width):
+        xq, yq = model.position(big_dx, big_dy, x, y)
+        if xq < 0 or xq > (width - 1) * 16:
+            run.append((x, xq, model.clamp(yq, 0, (height - 1) * 16)))
+    return run
+
+
+def segment_readers(nodes, width, height, y, segment):
+    """Count the positions of row y that read a column of a 16-column segment (columns x0 and x0 + 1)."""
+    big_dx, big_dy = model.row_nodes(nodes, y)
+    count = 0
+    for x in range(width):
+        xq, _ = model.position(big_dx, big_dy, x, y)
+        x0 = model.clamp(xq, 0, (width - 1) * 16) >> 4
+        count += segment in (x0 >> 4, min(x0 + 1, width - 1) >> 4)
+    return count
+
+
+def column_rows(nodes, width, height, y, column):
+    """Return the raw rows of one column that the positions of row y read with a weight above zero."""
+    big_dx, big_dy = model.row_nodes(nodes, y)
+    rows = set()
+    for x in range(width):
+        xq, yq = model.position(big_dx, big_dy, x, y)
+        xq = model.clamp(xq, 0, (width - 1) * 16)
+        yq = model.clamp(yq, 0, (height - 1) * 16)
+        if column == xq >> 4 or (column == (xq >> 4) + 1 and xq & 15):
+            rows |= {yq >> 4, (yq >> 4) + 1} if yq & 15 else {yq >> 4}
+    return rows
+
+
+@pytest.mark.parametrize("name, camera, length", [("clamp_run64", 0, 36), ("clamp_run64_right", 1, 36),
+                                                  ("clamp_run128", 0, 45)])
+def test_clamped_run_outlasts_lead(name, camera, length):
+    """Row 0 clamps 36 or 45 pixels to raw column 0, so more positions than the lead holds read segment 0, and no
+    column needs more than three raw rows."""
+    nodes, width, height = case_grid(name, camera)
+    run = clamped_run(nodes, width, height, 0)
+    assert [x for x, _, _ in run] == list(range(length))
+    readers = segment_readers(nodes, width, height, 0, 0)
+    print(f"{name}: {length} clamped pixels, {readers} positions read segment 0")
+    assert readers > LEAD
+    for y in range(height):
+        for column in range(width):
+            rows = column_rows(nodes, width, height, y, column)
+            assert not rows or max(rows) - min(rows) <= 2
+
+
+@pytest.mark.parametrize("name, camera, edge, slope", [("clamp_rows64", 0, "left", 1),
+                                                      ("clamp_rows64_falling", 0, "left", -1),
+                                                      ("clamp_rows64_edge_right", 1, "right", 1),
+                                                      ("clamp_rows64_edge_falling", 0, "right", -1)])
+def test_clamped_run_needs_four_rows(name, camera, edge, slope):
+    """A row clamps 28 pixels to one raw column while y rises or falls, and its readers need four raw rows of it."""
+    nodes, width, height = case_grid(name, camera)
+    column = 0 if edge == "left" else width - 1
+    found = []
+    for y in range(height):
+        run = clamped_run(nodes, width, height, y)
+        assert len(run) in (0, 28)
+        assert {xq < 0 for _, xq, _ in run} <= {edge == "left"}
+        rows = column_rows(nodes, width, height, y, column)
+        if run and max(rows) - min(rows) == 3 and (run[-1][2] - run[0][2]) * slope > 0:
+            found.append(y)
+    print(f"{name}: rows {found} need four raw rows of column {column}")
+    assert found
+
+
+def test_clamp_cases_report_values():
+    """L(51, 0) of clamp_run64 is XQ = 240, YQ = 15 (rows 0 and 1 of column 15, weights 1 and 15), 129, lane 0 of
+    beat (0, 0, 51) is 29; lane 0 of beat (2, 0, 27) of clamp_rows64 is 8."""
+    nodes, width, height = case_grid("clamp_run64", 0)
+    big_dx, big_dy = model.row_nodes(nodes, 0)
+    assert model.position(big_dx, big_dy, 51, 0) == (240, 15)
+    raw = model.unpack_beats(read_hex(CASES_DIR / "clamp_run64" / "raw_l.hex"), width, height)
+    assert (raw[0][15] + 15 * raw[1][15] + 8) >> 4 == 129
+    for name, y, x, value in (("clamp_run64", 0, 51, 29), ("clamp_rows64", 2, 27, 8)):
+        left = read_hex(CASES_DIR / name / "rect_l.hex")
+        right = read_hex(CASES_DIR / name / "rect_r.hex")
+        rows = [(left[r * 64:(r + 1) * 64], right[r * 64:(r + 1) * 64]) for r in range(16)]
+        beats = model.cost_stream([row[0] for row in rows], [row[1] for row in rows], 16)
+        beat = beats[y * 8 * 64 + x]
+        assert (beat.row, beat.group, beat.costs[0]) == (y, 0, value)
