@@ -59,6 +59,7 @@ module caelum_dcf #(
   logic core_rst;
   logic apb_rst_n;
   logic apb_rst;
+  logic core_rst_link_n;
   logic core_rst_pclk_n;
   logic apb_rst_clk_n;
   logic link_rst_clk_n;
@@ -219,6 +220,18 @@ module caelum_dcf #(
     .rst_n      (apb_rst_n)
   );
 
+  // Assert the core reset of the link on a clk edge too. The core end gates the
+  // command with it, so every flop that takes the command sees the reset on the
+  // same edge and a table write is never split between two words.
+  dcf_reset_sync #(
+    .LOCAL_ASSERT (1'b1)
+  ) core_reset_sync_link (
+    .clk        (clk),
+    .port_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_rst_link_n)
+  );
+
   // Bring each port reset into the other domain on a local edge
   dcf_reset_sync #(
     .LOCAL_ASSERT (1'b1)
@@ -241,7 +254,7 @@ module caelum_dcf #(
   // Hold the command link in reset while either domain is in reset. The APB
   // side takes the slave's own synchronizer output, so the link leaves reset
   // on the same edge as the slave.
-  assign link_rst_clk_n  = core_rst_n & apb_rst_clk_n;
+  assign link_rst_clk_n  = core_rst_link_n & apb_rst_clk_n;
   assign link_rst_pclk_n = apb_rst_n & core_rst_pclk_n;
   assign link_clear      = ~apb_rst_n & ~core_rst_pclk_n;
 

@@ -60,6 +60,7 @@ module dcf_apb_regs (
   logic        table_pending;
   logic [1:0]  table_op;
   logic        table_in_flight;
+  logic        image_in_flight;
   logic        waiting;
 
   logic [9:0]  word;
@@ -220,12 +221,27 @@ module dcf_apb_regs (
         image_dirty <= 1'b1;
       end else if (send_image) begin
         image_dirty <= 1'b0;
+      end else if (response && response_error && image_in_flight) begin
+        image_dirty <= 1'b1;
       end
       if (write && word == STATUS) begin
         clear_pending <= clear_pending | apb_pwdata[2:1];
       end else if (send_clear) begin
         clear_pending <= '0;
       end
+    end
+  end
+
+  // Send the image again when the core refused it. After an APB reset alone the
+  // core end can still be in reset when the first image arrives, and the core
+  // then keeps image_valid from before the reset.
+  always_ff @(posedge pclk) begin
+    if (rst || link_rst) begin
+      image_in_flight <= 1'b0;
+    end else if (send_image) begin
+      image_in_flight <= 1'b1;
+    end else if (response) begin
+      image_in_flight <= 1'b0;
     end
   end
 

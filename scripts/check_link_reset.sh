@@ -12,7 +12,7 @@ fi
 out=${1:-$repo/build/link_reset}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit_cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-cases="apb_reset_seen apb_reset_sync core_reset_pslverr core_reset_ack apb_release overlap"
+cases="apb_reset_seen apb_reset_sync core_reset_pslverr core_reset_ack apb_release overlap apb_reset_image core_reset_write"
 
 fail() {
   echo "FAIL: $*"
@@ -40,7 +40,10 @@ for taps in 16 12; do
   for name in $cases; do
     log=$out/${name}_$taps.log
     status=0
-    vvp -n "$out/link_reset_$taps.vvp" +case=$name > "$log" 2>&1 || status=$?
+    # Run the image case with clk slower than pclk
+    extra=""
+    [ "$name" = "apb_reset_image" ] && extra="+clk_period=10"
+    vvp -n "$out/link_reset_$taps.vvp" +case=$name $extra > "$log" 2>&1 || status=$?
     grep -E "^(link_reset|  )" "$log" || true
     if [ "$status" -eq 0 ] && grep -q "^PASS: $name" "$log"; then
       echo "link_reset: $name at TAPS = $taps passed"

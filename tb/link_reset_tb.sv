@@ -287,6 +287,8 @@ module link_reset_tb;
   localparam logic [11:0] FRAME_SIZE = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] TABLE_ADDR = 12'h010;
+  localparam logic [11:0] TABLE_WDATA_LO = 12'h014;
+  localparam logic [11:0] TABLE_WDATA_HI = 12'h018;
   localparam logic [11:0] TABLE_CMD = 12'h01C;
 
   localparam logic [63:0] WORD_OLD = 64'h0A0A_0010_C0DE_0010;
@@ -294,10 +296,15 @@ module link_reset_tb;
   localparam logic [63:0] WORD_OTHER = 64'h0C0C_0112_C0DE_0112;
   localparam int RIGHT_WORD = 256 + 18;
 
-  // Clocks at 889 ps and 5 ns, with drifting edges
+  // Clocks at 889 ps and 5 ns, with drifting edges. A case can slow clk down,
+  // which the interface allows.
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  always #0.4445 clk = ~clk;
+  real clk_period = 0.889;
+  initial begin
+    void'($value$plusargs("clk_period=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
   initial begin
     #1.37;
     forever #2.5 pclk = ~pclk;
@@ -602,6 +609,107 @@ module link_reset_tb;
     skewed.check_read(error[2], data[2], WORD_OLD);
   endtask
 
+
+  // Case 6: an APB reset alone while CTRL.enable is 1, with clk slower than
+  // pclk. The first image after the reset can reach the core end while it is
+  // still in reset, and the core must still end up with enable = 0. A TABLE_CMD
+  // starts in the first cycle after presetn rises.
+  task automatic case_apb_reset_image();
+    logic [31:0] rdata [3];
+    logic error [3];
+    bit failed;
+    skewed_early = 1'b0;
+    bring_up_all();
+    for (int step = 0; step < 8; step++) begin
+      write_all(CTRL, 32'h1);
+      settle_all();
+      @(negedge pclk);
+      early.presetn = 1'b0;
+      late.presetn = 1'b0;
+      skewed.presetn = 1'b0;
+      repeat (4) @(posedge pclk);
+      @(posedge clk);
+      #(clk_period * step / 8.0 + 0.013);
+      early.presetn = 1'b1;
+      late.presetn = 1'b1;
+      skewed.presetn = 1'b1;
+      fork
+        early.apb_access(TABLE_CMD, 1'b1, 32'd2, rdata[0], error[0], 400);
+        late.apb_access(TABLE_CMD, 1'b1, 32'd2, rdata[1], error[1], 400);
+        skewed.apb_access(TABLE_CMD, 1'b1, 32'd2, rdata[2], error[2], 400);
+      join
+      failed = 1'b0;
+      for (int copy = 0; copy < 3; copy++) begin
+        if (error[copy] !== 1'b0) begin
+          failed = 1'b1;
+        end
+      end
+      $display("  release %0.3f ns after a clk edge: TABLE_CMD pslverr %b %b %b", clk_period * step / 8.0 + 0.013,
+               error[0], error[1], error[2]);
+      if (failed) begin
+        early.fail("the first TABLE_CMD after an APB reset completed with pslverr, the core kept enable = 1");
+      end
+    end
+  endtask
+
+  // Case 7: a core reset alone that falls at the clk edge where the core takes
+  // a table write of word 17, right after a write of word 16. The command flops
+  // take the command or the reset on either side of the edge, and word 16 must
+  // keep its value whatever they do.
+  task automatic case_core_reset_write();
+    logic error [3];
+    logic [31:0] rdata [3];
+    logic [63:0] data [3];
+    skewed_early = 1'b1;
+    bring_up_all();
+    table_write_all(16, WORD_OLD);
+    write_all(TABLE_WDATA_LO, WORD_NEW[31:0]);
+    write_all(TABLE_WDATA_HI, WORD_NEW[63:32]);
+    write_all(TABLE_ADDR, 32'd17);
+    fork
+      early.apb_access(TABLE_CMD, 1'b1, 32'd1, rdata[0], error[0]);
+      late.apb_access(TABLE_CMD, 1'b1, 32'd1, rdata[1], error[1]);
+      skewed.apb_access(TABLE_CMD, 1'b1, 32'd1, rdata[2], error[2]);
+      begin
+        @(posedge late.dut.cdc.request_event);
+        #(clk_period - 0.1);
+        early.rst_n = 1'b0;
+        skewed.rst_n = 1'b0;
+        #0.2;
+        late.rst_n = 1'b0;
+        // The valid, write and data flops took the command, the address flops
+        // took the reset
+        force skewed.dut.sweep_ctrl.table_valid_left = late.dut.sweep_ctrl.table_valid_left;
+        force skewed.dut.sweep_ctrl.table_write = late.dut.sweep_ctrl.table_write;
+        force skewed.dut.sweep_ctrl.table_wdata = late.dut.sweep_ctrl.table_wdata;
+        #0.01;
+        release skewed.dut.sweep_ctrl.table_valid_left;
+        release skewed.dut.sweep_ctrl.table_write;
+        release skewed.dut.sweep_ctrl.table_wdata;
+        $display("  rst_n falls at the clk edge that takes a write of word 17, the address flops take it one edge early");
+        repeat (40) @(posedge clk);
+        @(negedge clk);
+        early.rst_n = 1'b1;
+        late.rst_n = 1'b1;
+        skewed.rst_n = 1'b1;
+      end
+    join
+    status_all(32'h18, 32'h10, "image_valid after the core reset");
+    fork
+      early.table_command(16, 32'd2, error[0]);
+      late.table_command(16, 32'd2, error[1]);
+      skewed.table_command(16, 32'd2, error[2]);
+    join
+    fork
+      early.read_rdata(data[0]);
+      late.read_rdata(data[1]);
+      skewed.read_rdata(data[2]);
+    join
+    early.check_read(error[0], data[0], WORD_OLD);
+    late.check_read(error[1], data[1], WORD_OLD);
+    skewed.check_read(error[2], data[2], WORD_OLD);
+  endtask
+
   initial begin
     early.name = "early";
     late.name = "late";
@@ -622,6 +730,10 @@ module link_reset_tb;
       case_apb_release();
     end else if (case_name == "overlap") begin
       case_overlap();
+    end else if (case_name == "apb_reset_image") begin
+      case_apb_reset_image();
+    end else if (case_name == "core_reset_write") begin
+      case_core_reset_write();
     end else begin
       $display("FAIL: unknown case %s", case_name);
       $fatal(1);
