@@ -8,14 +8,23 @@ reading and arithmetic, recomputed its budgets, and reported only faults they
 could show with a failing case. Cases 1.1 to 1.11 come from that review and
 were fixed in the plan. A second reading of the fixed plan gave cases 2.1 to
 2.5. Nothing was run for either review, so every failing case below is worked
-by hand. Cases 3.1 to 3.9 are weaknesses found later by unit tests of the
-read path, by the mutant runs, by placement and by the layout runs.
+by hand. Cases 3.1 to 3.13 are weaknesses found later by unit tests of the
+read path, by the mutant runs, by placement, by the layout runs and by
+directed simulations of the finished RTL. The rewritten fetch planner
+section of the specification was then reviewed in the same way, from the
+requirements and the specification alone, which gave cases 4.1 to 4.4,
+and the rewritten sections on the command link's resets gave cases 4.5 to
+4.12 from the requirements, the specification and the interface. Where a
+case turned on the documents' wording, it was then checked against the RTL
+by directed simulation.
 
 The "covered by" column names the testbench runs that must show the fix
 (``short``, ``workload``, ``stalls``, ``reset_core``, ``reset_apb``,
-``pairing``, ``errors``, ``drift``, ``tall``, ``regs``). "Floorplan check" is
-the script that holds the placed design to the floorplan targets, and "placed
-timing" is static timing of the placed design at the slow corner.
+``pairing``, ``errors``, ``drift``, ``clamp``, ``tall``, ``regs``).
+``link-reset`` is the bench that applies the link resets one edge apart, and
+``bench12`` the testbench at 12 taps. "Floorplan check" is the script that
+holds the placed design to the floorplan targets, and "placed timing" is
+static timing of the placed design at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +193,12 @@ timing" is static timing of the placed design at the slow corner.
        pixel gave 4,072 left and 1,820 right pixels that differ from the
        model.
      - medium
-     - Open. The calibration rules do not bound the y change over a clamped
-       run. Until a rule or a fix is added, firmware must keep y within one
-       row over every clamped run of a row.
-     - none yet
+     - Fixed. The planner closes a plan whose readers would span more than
+       two rows and opens a new plan for the same segment, which writes the
+       position's two columns into the window again and also covers the
+       positions that the taps still hold. The calibration rules no longer
+       list an exception.
+     - ``clamp``
    * - 3.2
      - Six mutants survive the testbench: the first flop of the command
        link's pclk-side reset synchronizer without reset, bit 6 of a row
@@ -303,8 +314,16 @@ timing" is static timing of the placed design at the slow corner.
        cycle for a free entry of the interval queue, and none of the runs
        then made that wait.
      - low
-     - Mutants 28, 95 and 97 stay open. They need no test because no input
-       reaches them, and the logic could be removed. Mutant 34 is caught
+     - Mutants 28, 95 and 97 stay open (28, 98 and 100 of the draw since
+       commit a8092f7). They need no test because no input reaches them,
+       and the logic could be removed. The revised planner adds two
+       survivors to that draw. Mutant 93 leaves out the fourth plan of a
+       take that closes four, and writes over a waiting plan only when five
+       or more wait. No run closes four plans in one take or fills the
+       queue that far. Mutant 96 makes a reader one row
+       below the next segment's base close the plan, which costs one more
+       fetch and changes no cost. Both stay open and are listed for better
+       tests. Mutant 34 is caught
        by the ``stalls`` run, which now ends with three 64 x 16 frames in
        which ``cost_tready`` is held low once a row, at beat 5 of group 2,
        for 16 to 31 cycles stepped by row. That hold-off delays the walk's start
@@ -314,3 +333,151 @@ timing" is static timing of the placed design at the slow corner.
        gives 29 of 30 and 18 of 20 caught. Mutants 17 and 23 are
        caught since the ``reset_core`` and ``tall`` runs were extended.
      - ``stalls`` (mutant 34), mutants
+   * - 3.10
+     - A clamped run is read by more positions than the queue holds, so the
+       planner closed the open segment early to avoid a deadlock, and
+       positions taken after the close no longer lowered its base row. With
+       dx = -576 at every node and dy = 17 at node column 0 and 15 elsewhere
+       (W = 64, H = 16), beat (y, g, x) = (0, 0, 51) gave 30 where the model
+       gives 29, and about half of the frames with clamped runs of 31 to 39
+       pixels had wrong beats, at 16 and 12 taps.
+     - high
+     - Fixed. A position after an early close opens a new plan for the same
+       segment (case 3.1).
+     - ``clamp``, ``bench12``
+   * - 3.11
+     - A table read refused because a core reset began while its acknowledge
+       crossed to ``pclk`` still loaded TABLE_RDATA, because the capture did
+       not look at the link reset. A reset 23 to 27 ``clk`` cycles into the
+       access phase gave ``apb_pslverr`` and the new word, at 5 or 6 of the
+       offsets from 10 to 50 cycles.
+     - medium
+     - Fixed. The capture is gated with the link reset.
+     - ``reset_core``, ``bench12``
+   * - 3.12
+     - The link reset was cleared asynchronously by either port reset, so an
+       APB reset alone reached the running ``clk`` flops of the link at any
+       moment, and a core reset alone the running ``pclk`` flops. A skew of
+       one edge between ``request_sync`` and ``request_seen`` ran the last
+       command again (a flag clear cleared a new frame_error), and one
+       between ``apb_pready`` and ``apb_pslverr`` reported a cut table write
+       as done.
+     - high
+     - Fixed. Each port reset reaches the other domain through a
+       synchronizer that also asserts on a local edge. One domain's reset no
+       longer clears the toggles, a core in reset answers requests with an
+       error, and the held command is made void only while both domains are
+       in reset.
+     - ``link-reset``
+   * - 3.13
+     - The APB slave and the ``pclk`` end of the link synchronized the same
+       rising edge of ``presetn`` in two synchronizers, so the slave could
+       leave reset one edge before the link and refuse the first TABLE_CMD
+       after the reset.
+     - medium
+     - Fixed. The link's ``pclk`` end takes the slave's own synchronizer
+       output.
+     - ``link-reset``
+   * - 4.1
+     - The section gave no rule for when a plan's staging slot is freed. Read
+       as "when the window has taken all 16 columns", the plans replaced by
+       early closes never free their slots, and the right path deadlocks
+       on a long run of held u < 0 pixels.
+     - high
+     - The RTL already frees a slot by this rule, which the specification
+       now gives: a plan is fetched only when the newest pixel in the window
+       belongs to one of the three plans before it. The u < 0 pixels are one
+       queued position that issue repeats, so they never fill the queue.
+     - ``clamp``, ``workload``
+   * - 4.2
+     - "The lead column and the one after it" could be read as the window's
+       two newest columns, x0+1 and x0+2. Column x0 then keeps the old
+       plan's rows, and with dx = -1280 and dy = -21 at node column 0 and 21
+       elsewhere, pixel x = 40 of row 100 reads row 98 in place of 101.
+     - medium
+     - The RTL writes x0 and x0+1 again. The specification now names
+       them.
+     - ``clamp``
+   * - 4.3
+     - "A new plan is needed at most every 17 positions" is false. A close for
+       a full queue can be followed four positions later by a close for the
+       row span (dx = -1600 and dy = -8 at node 0, dx = -1216 and dy = 50 at
+       node 1), and a close at column 15 costs two fetches, so the row
+       buffer's "one fetch every 11 cycles" no longer held.
+     - low
+     - The specification bounds the two kinds of close apart, states that a
+       clamped run can bring up to four fetches back to back, and shows that
+       the ingress's two words cover the write's wait.
+     - ``clamp``
+   * - 4.4
+     - A position at column 15 of the last segment would open a plan for a
+       segment past the right edge of the row and fetch words that no row
+       wrote.
+     - low
+     - The RTL already opens no plan past the last segment. The
+       specification now says so.
+     - ``edge128``, ``clamp``
+   * - 4.5
+     - Read as "every link flop takes the reset", the toggle synchronizers,
+       the seen flops and the held command and reply would clear on a reset
+       of one domain, so an APB reset alone would make the core run the last
+       command again, or leave the link waiting for ever.
+     - high
+     - Not a fault of the RTL, in which none of them takes a one-domain
+       reset. The specification now says so.
+     - ``link-reset``
+   * - 4.6
+     - With ``clk`` slower than about 6 ns, the first register image after an
+       APB reset reached a core end still in reset and was refused, and the
+       slave never sent it again, so the engine kept enable = 1 and the first
+       TABLE_CMD failed (36 of 40 release phases at a 10 ns ``clk``).
+     - high
+     - Fixed. The slave sends the image again when the core refuses it.
+     - ``link-reset`` (``apb_reset_image``)
+   * - 4.7
+     - The core end gated commands with the asynchronously asserted core
+       reset, so a reset on the edge of a table write could set the write
+       enable and data while the address kept the previous word.
+     - medium
+     - Fixed. The core end takes the core reset through its own synchronizer
+       that asserts on a ``clk`` edge.
+     - ``link-reset`` (``core_reset_write``)
+   * - 4.8
+     - The acknowledge toggle has no reset value. In a four-state simulation
+       whose resets overlap for fewer than five ``pclk`` edges after power-up
+       it stays unknown, and so does the link.
+     - medium
+     - Both resets must be asserted together for at least eight ``pclk``
+       cycles after power-up, as the interface now says. While the core end is
+       in reset the acknowledge follows the request.
+     - four-state reset check
+   * - 4.9
+     - The delayed clear of the request toggle could fall on the first free
+       edge of the APB end and swallow a command loaded on that edge.
+     - medium
+     - Not a fault of the RTL. A command needs the APB end out of reset, and
+       the clear happens only while it is in reset.
+     - ``link-reset`` (``overlap``)
+   * - 4.10
+     - A STATUS write that clears a flag and completes just before an APB
+       reset can be lost, because the core end is already in reset when the
+       request arrives (29 of 40 phases with the reset 0.2 ns after the
+       write's last edge).
+     - low
+     - Open. The interface says so and asks for a STATUS read after an APB
+       reset.
+     - none
+   * - 4.11
+     - A reset synchronizer that asserts on a sampling edge would miss a core
+       reset of one ``clk`` cycle in most ``pclk`` phases.
+     - low
+     - Not a fault of the RTL. The synchronizer's first flops clear at once
+       and hold the pulse until the edges that follow.
+     - ``link-reset``
+   * - 4.12
+     - The 20 ns within which a cut TABLE_CMD can still complete normally rests
+       on stage counts that the documents did not give.
+     - low
+     - The RTL's figure is 10 ns (directed simulation over 80 phases), inside
+       the 20 ns that the interface gives.
+     - ``reset_core``

@@ -27,15 +27,19 @@ Clocks and resets
        synchronous to its rising edge.
    * - ``rst_n``
      - Core reset, active low. It asserts asynchronously and is released two
-       ``clk`` edges after it rises.
+       ``clk`` edges after it rises. The APB side sees it from two ``pclk``
+       edges after it falls until four after it rises (STATUS.core_reset).
    * - ``pclk``
      - APB clock, 5 ns, asynchronous to ``clk``.
    * - ``presetn``
      - APB reset, active low. It asserts asynchronously and is released two
-       ``pclk`` edges after it rises.
+       ``pclk`` edges after it rises. The core's end of the command link sees
+       it from two ``clk`` edges after it falls until four after it rises.
 
+Each clock may run at its rated period or slower, with any phase to the other.
 Either reset can be asserted alone, for any number of cycles, at any time. The
-outcome at each port is given under Resets.
+outcome at each port is given under Resets. After power-up, both resets must
+be asserted together for at least eight ``pclk`` cycles.
 
 Ports
 =====
@@ -230,7 +234,7 @@ section Control. This table gives what happens to each beat.
      - not accepted
    * - waiting or dropping (after a reset, a dropped pair, a frame number
        that lags, or an abort)
-     - accepted and dropped
+     - accepted and dropped, one beat per cycle with one idle cycle per row
      - held (``tready`` = 0) until the pairing decision
    * - writing a frame, rows 0 to H-1
      - accepted and written when the ingress has room and the slot of its
@@ -431,7 +435,11 @@ STATUS
 ^^^^^^
 
 STATUS shows flags that the core holds. Every read returns values that passed
-through synchronizers, so they are a few cycles late.
+through synchronizers, so they are a few cycles late. The first access after
+an APB reset can read busy, frame_error, grid_error and image_valid as 0,
+while their synchronizers restart. A STATUS write that clears a flag and
+completes shortly before an APB reset can be lost, so read STATUS again after
+an APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -521,11 +529,16 @@ The layout of the grid in the table is in the specification, section
 Calibration grid. Words 154 to 255 can be written and read back, and the
 coordinate generator never reads them.
 
-A TABLE_CMD completes with ``apb_pslverr`` and changes neither the table nor
-TABLE_RDATA when CTRL.enable is 1, when the core has a frame in progress, or
-when the core is in reset, also when a core reset begins while the command
-waits. The core makes the final check, so a command that reaches it while a
-frame is in progress is refused even if STATUS.busy still read 0.
+A TABLE_CMD completes with ``apb_pslverr`` and changes nothing when CTRL.enable
+is 1 or the core has a frame in progress. It also completes with
+``apb_pslverr`` when the core is in reset or a core reset begins while it
+waits, unless the core had already done the command. That can happen only when
+the reset begins less than four ``pclk`` cycles (20 ns) before ``apb_pready``
+would rise, and the access then completes normally. After a TABLE_CMD that
+completes with ``apb_pslverr``, TABLE_RDATA keeps its value, and the word of a
+table write is unspecified. The core makes the final check, so a command that
+reaches it while a frame is in progress is refused even if STATUS.busy still
+read 0.
 
 To load a table, you clear CTRL.enable, wait until STATUS.busy reads 0, and
 then for every word write TABLE_ADDR, TABLE_WDATA_LO, TABLE_WDATA_HI and
@@ -561,10 +574,12 @@ Resets
        ``cost_tuser`` set.
    * - APB
      - Register accesses complete normally. A TABLE_CMD completes with
-       ``apb_pslverr``, also one that waits when the reset begins.
+       ``apb_pslverr``, also one that waits when the reset begins, unless
+       the core had already done it (Table registers).
        STATUS.core_reset reads 1 and image_valid 0.
      - ``apb_pready`` falls at once, and the access in progress does not
-       complete. Every register returns to its reset value.
+       complete. Every register returns to its reset value, except the
+       STATUS flags, which the core keeps.
      - After an APB reset, the access waits (``apb_pready`` = 0) until the
        slave leaves reset and then completes normally. After a core reset,
        a TABLE_CMD completes either with ``apb_pslverr`` and no change, while

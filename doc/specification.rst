@@ -176,12 +176,8 @@ of the frame and every node interval i = 0 to 19, with
 
 The block checks the rules for every row it processes and sets
 STATUS.grid_error when one is broken. It does not stop. Outside the rules the
-cost stream keeps its format (beat count and sideband), but the cost values are
-unspecified. Inside them the output equals the model, with one known
-exception: where many pixels of a row are clamped at the left or right edge
-while y drifts, one window column can need more than three rows, and the
-output then differs. Keep y within one row over every clamped run of a row
-(design review, case 3.1).
+cost stream keeps its format (beat count and sideband), but the cost values of
+that frame are unspecified. Inside them the output equals the model.
 
 The first rule sets the ring size, the second the window width, and the third
 the three rows that each window column holds. The sizes are derived under
@@ -285,7 +281,8 @@ Slots are managed per camera:
 - The first fetch for rectified row y frees the slots of all raw rows up to
   y-5. Fetches are issued in sequence order, so no slot is freed while a
   fetch that needs it is still to come.
-- All slots are freed at the end of a frame and when a frame is aborted.
+- A frame's slots are freed at its end and when it is aborted. Slots that the
+  next frame has written stay busy.
 - A fetch for rectified row y is accepted only when the camera's raw rows up to
   ``min(y+5, H-1)`` of the current frame are complete.
 
@@ -305,10 +302,12 @@ frame has not written, or that are not yet needed, can hold any data, and the
 read path never gives them weight.
 
 Reads have priority over writes. A camera writes at most one word every four
-cycles, and a read path fetches at most one segment every 11 cycles (16
-columns at the largest step of 1.375 pixels). When a write meets a read on a
-bank, the read is done and the write waits one cycle. The ingress holds two
-words, so a waiting write never stops the stream by itself.
+cycles, and a read path fetches one segment every 11 cycles or more (16
+columns at the largest step of 1.375 pixels), except on a clamped run, where
+up to four fetches can follow each other (Fetch planner). When a write meets a
+read on a bank, the read is done and the write waits. The ingress holds two
+words, which covers a wait of up to four cycles, so a waiting write never
+stops the stream by itself.
 
 Calibration memory
 ------------------
@@ -331,7 +330,8 @@ Coordinate sequence
 
 The right generator runs at ``u = x - TAPS*g`` for x = 0 to W-1 in sweep g. For
 u < 0 it holds the position of u = 0, because those lanes are masked to 63
-anyway. A delay line of TAPS stages gives tap k the position of u - k, so tap
+anyway. The position queue holds that position once, and issue repeats it for
+the TAPS*g held pixels. A delay line of TAPS stages gives tap k the position of u - k, so tap
 k computes R(x - d, y) exactly. The left generator runs at x = 0 to W-1 in every
 sweep.
 
@@ -345,27 +345,67 @@ lead covers.
 Fetch planner
 -------------
 
-The fetch planner reads the queued positions in order. For every segment it
-finds the lowest floor(y) over all positions that read a column of it. A
-position with integer column x0 reads columns x0 and x0+1. That lowest value is
-the base row b of the fetch. For every column c of the segment the planner also
-keeps its own lowest floor(y), m(c), which is b or b+1. The window column then
-stores raw rows m(c) to m(c)+2, each row r in slot ``r mod 3``.
+The fetch planner reads the queued positions in order and gathers them into
+plans, one fetch each. A plan names a segment and a base row b. A position with
+integer column x0 reads columns x0 and x0+1, and it joins the plan of its
+segment, and at column 15 also the plan of the next segment for that column.
+For every column c of the segment the planner keeps the lowest floor(y) of the
+plan's readers of c, m(c), which is b or b+1. The window column then stores raw
+rows m(c) to m(c)+2, each row r in slot ``r mod 3``.
 
 A tap reads both of its columns with one row pair, slots ``y0 mod 3`` and
-``(y0+1) mod 3``. This is correct because every position that reads column c
-has y0 equal to m(c) or m(c)+1, so y0 and y0+1 both lie in m(c) to m(c)+2.
-That holds even where the two columns of a tap have different m.
+``(y0+1) mod 3``. This is correct when every reader of the plan has y0 equal to
+b or b+1, because then every reader of column c has y0 equal to m(c) or
+m(c)+1, and y0 and y0+1 both lie in m(c) to m(c)+2. That holds even where the
+two columns of a tap have different m. The planner checks this condition for
+every position that it adds, and the four fetched rows b to b+3 hold rows m(c)
+to m(c)+2 of every column.
 
-The calibration rules make this work. The positions that read one segment
-lie within 17 raw columns of each other, and y changes by less than 1/24 row
-per raw column, so their y values differ by less than 17/24 of a row plus 1/16
-for rounding. Their floor(y) therefore differs by at most one, which gives
-m(c) in {b, b+1} for every column, and the four fetched rows b to b+3 hold rows
-m(c) to m(c)+2. The same argument over the readers of one column gives y0 in
-{m(c), m(c)+1}. The planner decides only after it has seen every reader, so a
-row whose y rises to a peak at a node and falls after it is handled like any
-other.
+Normally one plan holds every position that reads its segment. Those positions
+lie within 17 raw columns of each other, and y changes by less than 1/24 row per
+raw column, so their y values differ by less than 17/24 of a row plus 1/16 for
+rounding, and their floor(y) by at most one. The planner closes a plan only
+after it has seen every reader, so a row whose y rises to a peak at a node and
+falls after it is handled like any other.
+
+A run of pixels clamped at the left or right edge is the exception. Its pixels
+all read one raw column while y keeps drifting, so over the run the column can
+need more than three rows, and the run can be longer than the position queue.
+The planner therefore closes a plan early in two cases:
+
+- the rows of the plan's readers would span more than two (b and b+1),
+- 45 of the 48 queue entries are taken while the position eight places behind
+  the head still waits for the plan.
+
+The next position then opens a new plan for the same segment. When that
+position enters the read stage, its columns x0 and x0+1 are written into the
+window again from the new plan. The taps still hold up to TAPS-1 earlier
+positions, and they now read those two columns from the new plan, so the new
+plan also covers their rows. For each row from two below to two above that of
+the last position taken, the planner keeps how many positions ago it was last
+read, and it clears this record at the start of every sweep. When a position
+within the last TAPS-1 was one row below the new one, b starts one row lower,
+and when one was a row above, b+1 is counted as read. On the left path, which
+has one tap, the new plan starts from the new position alone. Any 16
+consecutive positions change y by less than 15 x 1.375 / 24 row plus 1/16 for
+rounding, so on a legal grid they span at most two rows and the new plan holds
+all of them.
+
+Plans carry a 5-bit tag in position order, and every queued position carries
+the tag of its plan. The segment staging keeps four fetched plans in slots by
+tag. A plan is fetched only when the newest pixel in the window belongs to one
+of the three plans before it, so a slot is reused only after the window has
+moved past its plan. The window takes each column from the plan of the pixel
+that brings it in. A position at column 15 also opens a plan for column 0 of
+the next segment, except in the last segment of the row, so a close there costs
+two fetches.
+
+The y of a clamped run changes by less than 1.375/24 row per pixel, so closes
+for the row span are at least 17 positions apart, and closes for a full queue
+about 37. A run adds at most two plans in any 17 positions, and one take can
+close up to four plans (the old plan and its next-segment column, and both
+again at the end of a sweep). The plan queue has eight entries, and the
+generator stops while more than four are waiting to be fetched.
 
 Window sizing
 -------------
@@ -566,14 +606,14 @@ A frame is W/4 beats per row and H rows. These events are frame errors:
 - a start of frame before the H rows of the frame are complete.
 
 A frame error sets STATUS.frame_error and ends the frame on both cameras. The
-controller stops issuing and lets the pipeline drain, so beats already issued
-still leave. The cut sweep ends without ``cost_tlast``. All ring slots are
-freed, and both ingresses drop beats up to their next start of frame, which is
-then held for pairing. A start of frame that caused the error is itself held.
-Beats that arrive after the H-th row of a frame and before the next start of
-frame are dropped and also set STATUS.frame_error, but they abort nothing,
-because the frame is already complete. The beats of a dropped frame are not
-checked.
+last pixel is issued in the cycle after the ingress takes the beat that causes
+the error, and the beats already issued, at most 16, still leave. The cut
+sweep ends without ``cost_tlast``. The frame's ring slots are freed, and both
+ingresses drop beats up to their next start of frame, which is then held for
+pairing. A start of frame that caused the error is itself held. Beats that
+arrive after the H-th row of a frame and before the next start of frame are
+dropped and also set STATUS.frame_error, but they abort nothing, because the
+frame is already complete. The beats of a dropped frame are not checked.
 
 A broken calibration rule sets STATUS.grid_error and stops nothing.
 
@@ -594,17 +634,28 @@ synchronizer output clears asynchronously, so no transfer completes on the edge
 where a reset takes effect. Every clock gate is forced open while its domain is
 in reset, so gated flops take their synchronous reset.
 
+The command link takes each port reset through a ``dcf_reset_sync`` that
+also asserts on a local edge: ``core_reset_sync_link`` and
+``apb_reset_sync_clk`` on ``clk`` for the core end, and
+``core_reset_sync_pclk`` on ``pclk`` for the APB end, so every flop that acts
+on a command sees the reset on the same edge. The APB end is held in reset by
+the slave's own synchronizer output and the synchronized core reset, so it
+leaves an APB reset on the same edge as the slave. The toggles, their
+synchronizers and the held command and reply take no reset of one domain.
+
 A core reset alone drops ``cam_*_tready`` and ``cost_tvalid`` at once and
 clears the pipeline, the FIFO, the ring and the pairing state. The calibration
 SRAMs keep their words, except one that was being written. The APB registers
 keep their values. The core clears image_valid, so the APB side sends the image
 again after the reset, and processing resumes with the next pair that meets
 after the image has arrived. A table command that waits when the core enters
-reset completes with ``apb_pslverr``. A core reset of any width, down to one
+reset completes with ``apb_pslverr``, unless the core had already done it
+before the APB side saw the reset. A core reset of any width, down to one
 cycle, is followed by a fresh image.
 
 An APB reset alone returns the registers to their reset values, which
-include enable = 0, and the image is sent again. The engine finishes the frame
+include enable = 0, and the image is sent again. The STATUS flags are held by
+the core and keep their values. The engine finishes the frame
 it is processing and then drops every pair. ``apb_pready`` is low during the
 reset, and an access that starts in the first cycle after ``presetn`` rises
 waits until the slave leaves reset and then completes normally.
@@ -620,6 +671,19 @@ table write, table read and clear status flags. The core answers with a toggle
 acknowledge and held data (read data and error). Each toggle crosses through a
 ``dcf_sync``. Status bits cross the other way through ``dcf_sync`` each, so a
 STATUS read is a few cycles late.
+
+A reset of one domain alone leaves both toggles as they are, so neither side
+ever sees a toggle that no command made. While its end of the link is in
+reset, the core answers every request with an error and does not run it. Only
+while both domains are in reset is the held command marked void and, one edge
+later, the request toggle cleared. The core answers a void command with an
+error as well.
+
+The slave completes a waiting TABLE_CMD with ``apb_pslverr`` as soon as its end
+of the link is in reset, without waiting for the acknowledge, and holds the
+next command until the acknowledge has arrived. It sends the register image
+again when the core answers it with an error, which happens when an APB reset
+ends before the core end has seen it end.
 
 Clocks
 ======
@@ -641,6 +705,7 @@ Clocks
      - 10 ns
      - Scan shift, each clock from its own port.
 
+Each clock may run at its rated period or slower, with any phase to the other.
 Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF, with an
 uncertainty of 27 ps for setup and 8 ps for hold, 5% OCV, and 10% derate on the
 typical-only SRAM views. The modes are ``func`` and ``shift``.
@@ -814,7 +879,8 @@ No chain crosses a clock domain. These flops stay out of scan:
 
 - the handshake flops (``cam_*_tready``, ``cost_tvalid``, ``apb_pready``),
   because they keep their asynchronous clear,
-- the reset synchronizer flops, for the same reason,
+- the reset synchronizer flops, which keep their asynchronous clear or carry
+  a reset into the other domain,
 - the 1,024 through-bus flops, because a scan mux would put logic between the
   two stages and the bus latency is fixed by the neighbours' protocol.
 

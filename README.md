@@ -18,7 +18,31 @@ The routed picture of run R23 follows the sign-off status.
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. The latest sign-off run is that of run R23: R17's routed
+command counts.
+
+The RTL changed at commits a8092f7 and b08a75f. The fetch planner now closes a
+plan whose readers would span more than two rows, or early on a full queue,
+and opens a new plan for the same segment, whose first pixel writes its
+columns x0 and x0+1 into the window again. This mends wrong costs after long
+clamped runs, and the specification no longer lists the clamped-run exception
+(design review cases 3.1 and 3.10). The command link takes each port reset
+into the other domain on a local edge, a refused table read keeps
+TABLE_RDATA, and the slave sends the register image again when the core
+refuses it (cases 3.11 to 3.13, 4.6 and 4.7). Every run of the testbench
+passes at 16 and at 12 taps, and the new checks fail on the RTL before the
+change (record in `runs/r26_rtl_mend.rst`).
+
+Run R26 lays out the current RTL from an empty build with the stage scripts of
+commit b08a75f; its record gives the stages that it reached. No layout of the
+current RTL is routed or signed off yet.
+
+Everything below about runs R1 to R24, their sign-off runs and the figures of
+the targets table marked with those runs comes from the RTL before these
+commits. The routed ECO's scripts of R23 (`flow/eco.tcl`, `flow/eco_route.sh`,
+`flow/eco_pins.txt` with R23's pins) stay in the flow; R23 ran them at commit
+8e48e0e.
+
+The latest sign-off run is that of run R23: R17's routed
 layout after the routed ECO of R22's repair step (each new delay cell at
 the pin that it drives), ECO route by the stage scripts of commit 1bc09db,
 with `make signoff ECO=1 ROUTE_THREADS=14 THREADS=12
@@ -211,10 +235,10 @@ something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | B2, workload run on the RTL |
-| testbench runs on the RTL | 10 of 10 pass | 10 of 10 | B2 |
-| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 90% (29 of 30, 18 of 20); mutant 34 is caught by the `stalls` run since commit dd26151 | `signoff --only lock,design,bench,coverage,mutants` on commit dd26151 |
-| line and branch coverage | 90% / 90% | 98.24% / 97.32% | B2, and in CI |
+| throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | workload run on the RTL of commit b08a75f (B2: 140.61) |
+| testbench runs on the RTL | every run passes | 11 of 11 at 16 taps; 10 of 10 at 12 taps (`make bench12`, without the workload, whose limit holds at 16 taps); `make link-reset` 8 of 8 cases at both sizes | `signoff --only lock,design,bench,coverage,mutants` and the two targets on commit b08a75f |
+| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 80% (29 of 30, 16 of 20; survivors 28, 93, 96, 98 and 100, design review case 3.9) | `signoff --only lock,design,bench,coverage,mutants` on commit b08a75f |
+| line and branch coverage | 90% / 90% | 98.40% / 97.36% | commit b08a75f, and in CI |
 | four-state reset check | no control output unknown | pass | `scripts/check_reset_x.sh` |
 | cells at 16 taps (synthesis) | at most 144,000 (1.5 x 96,000) | 100,407 total, 94,231 logic | R1 |
 | placed worst setup slack at SS, `func` | no worse than -44 ps at placement | +2.2 ps (no negative slack) | R1 |
@@ -240,10 +264,12 @@ only timing, and no separate flat-timing script exists.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit d8dc770, which added the camera port slice that
-run X2 called for. No RTL file has changed since. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in
-`runs/`.
+The RTL was frozen at commit d8dc770, which added the camera port slice that
+run X2 called for. Commits a8092f7 and b08a75f changed it for faults shown by
+failing tests and by the design review (the fetch planner, the window's two
+lead columns and the command link's resets, `runs/r26_rtl_mend.rst`). A
+later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in `runs/`.
 
 The frozen outline is a die of 310.878 x 196.560 um (61,106 um2) with a core
 of 306.558 x 192.240 um (58,933 um2), 1.58:1 with the long edges north and
@@ -260,8 +286,14 @@ Closed:
 - specification, interface and review documents (`doc/`)
 - the bit-exact reference model and its tests (`model/`, `tests/`)
 - the full-size RTL at 16 taps with the camera port slice, frozen at d8dc770
-- the self-checking testbench with ten runs, coverage in CI; two tests added
-  at commit 6db9dc8 catch mutants 17 and 23 of the current draw
+  and changed at a8092f7 and b08a75f for the faults of design review cases
+  3.1, 3.10 to 3.13, 4.6 and 4.7; every legal grid now gives the model's
+  costs, clamped runs included
+- the self-checking testbench with eleven runs, coverage in CI, also run at
+  12 taps (`make bench12`), and the link reset bench (`make link-reset`),
+  which applies the resets to the link's flops one edge apart; each new
+  check fails on the RTL before commit a8092f7 (or b08a75f for the link's
+  two later cases)
 - constraints for the `func` and `shift` modes, and the flow scripts of every
   stage from synthesis to GDS and the hand-off views, with `make signoff`
 - scan chains by location, and the scan shift simulation with its self-test
@@ -384,7 +416,8 @@ since the machine does not carry it).
 
 CI runs this through `.ci/run`, which installs pytest first. `make ci` runs
 its parts side by side, and each part prints its output when it ends. The
-model tests, the four-state reset check and `signoff run
+model tests, the four-state reset check, the link reset bench (`make
+link-reset`), the testbench at 12 taps (`make bench12`) and `signoff run
 signoff/caelum_dcf.toml --only lock,design,bench,coverage,mutants` (coverage
 must reach 90% of lines and branches) need only the sources, so they run
 beside the flow. The flow goes from synthesis through global placement, the
