@@ -378,3 +378,25 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - -
      - 115,534 cells
      - ``r24_chains_at_pins.rst``
+   * - R25
+     - a8092f7
+     - empty build through the tree and the first global route (no
+       overflow); stopped when b08a75f changed the link
+     - +3.1 (after the tree)
+     - 0
+     - -8.1 (FF, estimate)
+     - none
+     - -
+     - 122,434 cells after the tree
+     - ``r26_rtl_mend.rst``
+   * - R26
+     - b08a75f
+     - empty build through the global route stage; detailed routing at 14
+       threads started
+     - +0.3 (global-route estimate)
+     - 0
+     - -4.7 (FF, estimate)
+     - none
+     - -
+     - 121,265 cells
+     - ``r26_rtl_mend.rst``

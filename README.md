@@ -10,7 +10,7 @@ passes through it north to south in two register stages.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed design of run R11 (commit 05ce92a) by unit:
+The picture shows the placed design of run R26 (commit b08a75f) by unit:
 SRAM macros in black, the window's eight bit-plane regions and their select
 band left of centre, the through-bus bands along the north and south edges.
 The routed picture of run R23 follows the sign-off status.
@@ -33,8 +33,12 @@ passes at 16 and at 12 taps, and the new checks fail on the RTL before the
 change (record in `runs/r26_rtl_mend.rst`).
 
 Run R26 lays out the current RTL from an empty build with the stage scripts of
-commit b08a75f; its record gives the stages that it reached. No layout of the
-current RTL is routed or signed off yet.
+commit b08a75f. Placement ends at +3.4 ps of setup at SS (49% utilization),
+the tree stage at +2.5 ps, and the global route stage at +0.3 ps of setup at
+SS and -4.7 ps of hold at FF on 2 endpoints by the estimate, with no overflow
+and 121,265 cells (R24 on the old RTL: 0.0 ps, -2.0 ps, 115,534 cells). Its
+detailed routing was started at 14 threads. No layout of the current RTL is
+routed to the end or signed off yet.
 
 Everything below about runs R1 to R24, their sign-off runs and the figures of
 the targets table marked with those runs comes from the RTL before these
