@@ -35,7 +35,7 @@ change (record in `runs/r26_rtl_mend.rst`).
 Run R26 lays out the current RTL from an empty build with the stage scripts of
 commit b08a75f. Placement ends at +3.4 ps of setup at SS (49% utilization),
 the tree stage at +2.5 ps, and the global route stage at +0.3 ps of setup at
-SS and -4.7 ps of hold at FF on 2 endpoints by the estimate, with no overflow
+SS and -4.7 ps of hold at FF (TNS -9.0 ps) by the estimate, with no overflow
 and 121,265 cells (R24 on the old RTL: 0.0 ps, -2.0 ps, 115,534 cells). Its
 detailed routing was started at 14 threads. No layout of the current RTL is
 routed to the end or signed off yet.
@@ -325,6 +325,14 @@ Closed:
   violations went in its final ("stubborn tiles") pass
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
+- the layout of the current RTL (commit b08a75f): run R26 has reached the
+  end of global route and its detailed routing was started; its routed ECO,
+  final stages and sign-off run are still to come. The pending rows and every
+  layout figure below are of R23, whose RTL is that before commit a8092f7
+- a STATUS write that clears a flag and completes just before an APB reset
+  can be lost (design review case 4.10); the interface says so
+- mutants 93 and 96 of the revised fetch planner survive the testbench
+  (design review case 3.9)
 - timing on R23's layout (R17's after the routed ECO of R22's repair
   step): setup -4.9 ps at SS on 3 endpoints of the right window's read
   cone (TNS -0.01 ns), and hold -1.3 ps at FF on one SRAM write-data pin;
