@@ -32,6 +32,10 @@ lvs, only on pending rows that named misses no longer there and that were
 taken out after the run; open: slack on 3 setup endpoints by up to 4.9 ps
 at SS and 1 hold endpoint by 1.3 ps at FF, electrical on 10 slew pins at
 SS), and the tables below come from its hand-off build after that run.
+R23's RTL is that before commit a8092f7, which changed the fetch planner and
+the command link's resets. The views of the current RTL will replace these
+tables once its layout (run R26) is routed and signed off. The ports, clocks
+and resets that you connect are the same.
 
 Hand-off views
 ==============
@@ -175,7 +179,8 @@ asynchronous, and every crossing between them is inside the block.
    * - ``presetn``
      - active low, any time
      - held high
-     - The same on ``pclk``.
+     - The same on ``pclk``. After power-up, assert both resets together for
+       at least eight ``pclk`` cycles.
    * - ``test_mode``
      - 0
      - 1
