@@ -316,14 +316,15 @@ static timing of the placed design at the slow corner.
      - low
      - Mutants 28, 95 and 97 stay open (28, 98 and 100 of the draw since
        commit a8092f7). They need no test because no input reaches them,
-       and the logic could be removed. The revised planner adds two
-       survivors to that draw. Mutant 93 leaves out the fourth plan of a
-       take that closes four, and writes over a waiting plan only when five
-       or more wait. No run closes four plans in one take or fills the
-       queue that far. Mutant 96 makes a reader one row
-       below the next segment's base close the plan, which costs one more
-       fetch and changes no cost. Both stay open and are listed for better
-       tests. Mutant 34 is caught
+       and the logic could be removed. The revised planner left two more
+       survivors in that draw. Mutant 93 leaves out the fourth plan of a
+       take that closes four, and writes over a waiting plan when five or
+       more wait. The case ``plan_queue64`` of the ``clamp`` run fills the
+       plan queue to five in every row, and the mutant changes 77 of its
+       beats, so it is caught. Mutant 96 makes a reader one row below the
+       next segment's base close the plan. On the legal grids of every run
+       it adds fetches (4,955 to 4,971 in the workload) but changes no beat,
+       its cycle or the throughput, and it stays open. Mutant 34 is caught
        by the ``stalls`` run, which now ends with three 64 x 16 frames in
        which ``cost_tready`` is held low once a row, at beat 5 of group 2,
        for 16 to 31 cycles stepped by row. That hold-off delays the walk's start

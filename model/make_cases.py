@@ -255,6 +255,10 @@ CASES = [
          "right grid dx = 448, dy = -24 then 18: x = 36 to 63 clamp to raw column 63 while y rises", True),
     Case("clamp_rows64_edge_falling", 64, 16, 1, 7, edge_nodes(448, 24, -18), ZERO_GRID, 0, 0.0, False,
          "left grid dx = 448, dy = 24 then -18: x = 36 to 63 clamp to raw column 63 while y falls", True),
+    Case("plan_queue64", 64, 16, 1, 8, ZERO_GRID, edge_nodes(100, 24, 24), 0, 0.0, False,
+         "right grid dx = 100, dy = 24: sweep 3 of a row reads segments 0 and 1, and sweeps 4 to 7 take one "
+         "position each, so five plans wait for a staging slot while sweep 3 holds its first pixel (beat y = 1, "
+         "g = 3, x = 57 reads raw rows 2 and 3 of column 16)", True),
 ]
 
 README = """\

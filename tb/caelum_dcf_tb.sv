@@ -1271,12 +1271,14 @@ module caelum_dcf_tb #(
     wait_frames(1, 60000);
   endtask
 
-  // test: clamped runs longer than the position queue, and clamped runs that need four rows of one raw column
+  // test: clamped runs longer than the position queue, clamped runs that need four rows of one raw column, and a
+  // plan queue that holds more than four plans
   // covers case 3.1. Each case has its grid on one camera and zeros on the other, and random pixels. +case=NAME
-  // runs one case folder alone.
+  // runs one case folder alone. In plan_queue64 the one-position sweeps 4 to 7 close a plan a cycle while sweep 3
+  // holds its first pixel, so five plans wait, the oldest being the segment 1 plan that sweep 3 still needs.
   task automatic test_clamp();
     string names [$] = '{"clamp_run64", "clamp_run64_right", "clamp_run128", "clamp_rows64", "clamp_rows64_falling",
-                         "clamp_rows64_edge_right", "clamp_rows64_edge_falling"};
+                         "clamp_rows64_edge_right", "clamp_rows64_edge_falling", "plan_queue64"};
     string only;
     int number = 0;
     if ($value$plusargs("case=%s", only))

@@ -356,3 +356,18 @@ def test_clamp_cases_report_values():
         beats = model.cost_stream([row[0] for row in rows], [row[1] for row in rows], 16)
         beat = beats[y * 8 * 64 + x]
         assert (beat.row, beat.group, beat.costs[0]) == (y, 0, value)
+
+
+def test_plan_queue_case():
+    """Sweep 3 (u = 0 to 15) of every row of plan_queue64 reads segments 0 and 1, while sweeps 4 to 7 hold u = 0
+    alone; beat (1, 3, 57) is u = 9 at XQ = 244, YQ = 40, which reads raw rows 2 and 3 of column 16."""
+    nodes, width, height = case_grid("plan_queue64", 1)
+    assert width - 1 < 16 * 4
+    for y in range(height):
+        big_dx, big_dy = model.row_nodes(nodes, y)
+        segments = {model.clamp(model.position(big_dx, big_dy, u, y)[0], 0, (width - 1) * 16) >> 8 for u in range(16)}
+        assert segments == {0, 1}
+    big_dx, big_dy = model.row_nodes(nodes, 1)
+    xq, yq = model.position(big_dx, big_dy, 9, 1)
+    assert (xq, yq) == (244, 40)
+    assert (xq >> 4, xq & 15, yq >> 4, yq & 15) == (15, 4, 2, 8)

@@ -241,7 +241,7 @@ something.
 |---|---|---|---|
 | throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | workload run on the RTL of commit b08a75f (B2: 140.61) |
 | testbench runs on the RTL | every run passes | 11 of 11 at 16 taps; 10 of 10 at 12 taps (`make bench12`, without the workload, whose limit holds at 16 taps); `make link-reset` 8 of 8 cases at both sizes | `signoff --only lock,design,bench,coverage,mutants` and the two targets on commit b08a75f |
-| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 80% (29 of 30, 16 of 20; survivors 28, 93, 96, 98 and 100, design review case 3.9) | `signoff --only lock,design,bench,coverage,mutants` on commit b08a75f |
+| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 85% (29 of 30, 17 of 20; survivors 28, 96, 98 and 100, design review case 3.9) | `signoff --only design,bench,mutants` on the testbench of the commit that adds `plan_queue64` (RTL of b08a75f) |
 | line and branch coverage | 90% / 90% | 98.40% / 97.36% | commit b08a75f, and in CI |
 | four-state reset check | no control output unknown | pass | `scripts/check_reset_x.sh` |
 | cells at 16 taps (synthesis) | at most 144,000 (1.5 x 96,000) | 100,407 total, 94,231 logic | R1 |
@@ -331,8 +331,8 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   layout figure below are of R23, whose RTL is that before commit a8092f7
 - a STATUS write that clears a flag and completes just before an APB reset
   can be lost (design review case 4.10); the interface says so
-- mutants 93 and 96 of the revised fetch planner survive the testbench
-  (design review case 3.9)
+- mutant 96 of the revised fetch planner survives the testbench: it adds
+  fetches and changed no output in any run (design review case 3.9)
 - timing on R23's layout (R17's after the routed ECO of R22's repair
   step): setup -4.9 ps at SS on 3 endpoints of the right window's read
   cone (TNS -0.01 ns), and hold -1.3 ps at FF on one SRAM write-data pin;
