@@ -391,12 +391,12 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - ``r26_rtl_mend.rst``
    * - R26
      - b08a75f
-     - empty build through the global route stage; detailed routing at 14
-       threads started
+     - empty build through detailed routing at 14 threads (six passes,
+       2 h 39 min, peak 47.4 GB)
      - +0.3 (global-route estimate)
      - 0
      - -4.7 (FF, estimate)
      - none
-     - -
+     - 416 left by the router
      - 121,265 cells
      - ``r26_rtl_mend.rst``

@@ -131,5 +131,29 @@ placed setup slack is positive. The tree and global route stages end as
 R24's did on the old RTL, with hold at FF a few ps short by the estimate,
 which the routed ECO repairs on the extracted parasitics.
 
-Not done yet: the end of R26's detailed routing (started at 14 threads),
-the routed ECO, the final stages and a sign-off run of the mended RTL.
+R26's detailed routing at 14 threads (``make route ROUTE_THREADS=14``):
+
+.. code-block:: text
+
+   pass 0: 40,331 violations, 22 min 32 s, peak 46.4 GB   (R17: 38,567, 30 min)
+   pass 1:  9,617 violations, 38 min 12 s, peak 47.4 GB   (R17:  8,477, 42 min)
+   pass 2:  8,658 violations, 27 min 46 s                  (R17:  7,919)
+   pass 3:  1,527 violations, 29 min 52 s                  (R17:  1,241)
+   pass 4:    614 violations, 19 min 04 s                  (R17:    338)
+   pass 5:    416 violations, 17 min 59 s                  (R17:     83)
+   route: detailed route                9512 s
+   route: 416 routing violations left
+
+The route ends after its six passes with 416 violations in 2 h 39 min
+(R17: 83 in 3 hours), with the same peak of 47.4 GB. The last passes fall
+more slowly than R17's, so the ECO's own route (ten passes, which took R23
+from R17's 83 to none) or more passes of the main route must clear them.
+In the router's report (``reports/route_drc.rpt``) 186 of the 416 are
+end-of-line keep-outs, 75 shorts and 68 metal spacings. By 20 um tiles, 238
+lie at x = 100 to 120 um and y = 80 to 120 um, the west column of window
+planes, and 92 at x = 120 to 140 um, y = 40 to 60 um, on the entry clock nets
+of the left fetch planner's queue (102 markers name a planner net or cell):
+the same two places that held most of R15's and R17's markers.
+
+Not done yet: the routed ECO, the final stages and a sign-off run of the
+mended RTL.

@@ -37,8 +37,11 @@ commit b08a75f. Placement ends at +3.4 ps of setup at SS (49% utilization),
 the tree stage at +2.5 ps, and the global route stage at +0.3 ps of setup at
 SS and -4.7 ps of hold at FF (TNS -9.0 ps) by the estimate, with no overflow
 and 121,265 cells (R24 on the old RTL: 0.0 ps, -2.0 ps, 115,534 cells). Its
-detailed routing was started at 14 threads. No layout of the current RTL is
-routed to the end or signed off yet.
+detailed routing at 14 threads ended after its six passes with 416
+violations in 2 h 39 min, peak 47.4 GB (R17: 83 in 3 hours). The routed ECO,
+whose own route cleared R17's last violations in R23, the final stages and a
+sign-off run of the current RTL are still to come, so no layout of it is
+clean or signed off yet.
 
 Everything below about runs R1 to R24, their sign-off runs and the figures of
 the targets table marked with those runs comes from the RTL before these
@@ -325,9 +328,9 @@ Closed:
   violations went in its final ("stubborn tiles") pass
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- the layout of the current RTL (commit b08a75f): run R26 has reached the
-  end of global route and its detailed routing was started; its routed ECO,
-  final stages and sign-off run are still to come. The pending rows and every
+- the layout of the current RTL (commit b08a75f): run R26 is routed with
+  416 violations left after six passes; its routed ECO, final stages and
+  sign-off run are still to come. The pending rows and every
   layout figure below are of R23, whose RTL is that before commit a8092f7
 - a STATUS write that clears a flag and completes just before an APB reset
   can be lost (design review case 4.10); the interface says so
