@@ -392,10 +392,10 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
    * - R26
      - b08a75f
      - empty build through detailed routing at 14 threads (six passes,
-       2 h 39 min, peak 47.4 GB)
-     - +0.3 (global-route estimate)
-     - 0
-     - -4.7 (FF, estimate)
+       2 h 39 min, peak 47.4 GB), final stage and the flow's timing
+     - -30.0 (routed, flow's timing)
+     - -0.44
+     - -8.7 (FF, flow's timing)
      - none
      - 416 left by the router
      - 121,265 cells

@@ -155,5 +155,17 @@ planes, and 92 at x = 120 to 140 um, y = 40 to 60 um, on the entry clock nets
 of the left fetch planner's queue (102 markers name a planner net or cell):
 the same two places that held most of R15's and R17's markers.
 
-Not done yet: the routed ECO, the final stages and a sign-off run of the
+The final stage and the flow's own timing of the routed layout
+(``make sta``, ``func`` mode, with the router's 416 violations still in it):
+
+.. code-block:: text
+
+   sta: func  SS  setup  worst    -30.0 ps  total       -442.6 ps
+   sta: func  SS  hold   worst     13.2 ps  total          0.0 ps
+   sta: func  FF  hold   worst     -8.7 ps  total        -15.9 ps
+
+(R17 before its ECO: -40.3 ps of setup at SS and -1.8 ps of hold at FF.)
+The failing paths were not read yet.
+
+Not done yet: the routed ECO, the views, the GDS and a sign-off run of the
 mended RTL.

@@ -38,7 +38,9 @@ the tree stage at +2.5 ps, and the global route stage at +0.3 ps of setup at
 SS and -4.7 ps of hold at FF (TNS -9.0 ps) by the estimate, with no overflow
 and 121,265 cells (R24 on the old RTL: 0.0 ps, -2.0 ps, 115,534 cells). Its
 detailed routing at 14 threads ended after its six passes with 416
-violations in 2 h 39 min, peak 47.4 GB (R17: 83 in 3 hours). The routed ECO,
+violations in 2 h 39 min, peak 47.4 GB (R17: 83 in 3 hours). The flow's timing of the routed layout
+reads -30.0 ps of setup at SS (TNS -0.44 ns) and -8.7 ps of hold at FF
+(R17 before its ECO: -40.3 ps and -1.8 ps). The routed ECO,
 whose own route cleared R17's last violations in R23, the final stages and a
 sign-off run of the current RTL are still to come, so no layout of it is
 clean or signed off yet.
