@@ -236,9 +236,13 @@ step_done "hold chains"
 # Nets that repair changes are estimated from their global routes. Setup is
 # repaired at SS with scan_en at 0, as in the functional mode. Buffers are
 # not removed, so that the hold chains stand.
-repair_design
+# Margins: repaired to zero margin on the estimate, run R23 met sign-off's
+# timing with 3 setup misses of up to 4.9 ps at SS and 10 slew misses of up
+# to 368 ps (limit 320 ps) after the ECO's detailed route. Setup is now
+# repaired to 8 ps and slew and capacitance to 10% inside their limits.
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 20 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 8 -repair_tns 20 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
 step_done "repair slew and setup"
 
