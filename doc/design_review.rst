@@ -322,9 +322,22 @@ static timing of the placed design at the slow corner.
        more wait. The case ``plan_queue64`` of the ``clamp`` run fills the
        plan queue to five in every row, and the mutant changes 77 of its
        beats, so it is caught. Mutant 96 makes a reader one row below the
-       next segment's base close the plan. On the legal grids of every run
-       it adds fetches (4,955 to 4,971 in the workload) but changes no beat,
-       its cycle or the throughput, and it stays open. Mutant 34 is caught
+       next segment's base close the plan. On the grids of the runs it only
+       adds fetches (4,955 to 4,971 in the workload). The one output change
+       found is at a right sweep that ends on the second of two positions in
+       column 15 of a segment, where that position lies one row below the
+       first. The plan then closes at the sweep's last position, so the
+       next sweep's first segments are fetched only once that position is
+       in the window, and that sweep starts 4 or 5 cycles late. With
+       W = 64, H = 16 and right nodes (dx, dy) of (58, 17) at node column 0
+       and (-352, -7) elsewhere (a step of 0.6 pixels, y falling 0.023 rows
+       a pixel), sweep 2 of rows 1 to 15 starts 4 cycles late. Every beat
+       still equals the model. Two such sweep ends are never 16 pixels
+       apart, because y would have to fall more than one row in 17 pixels,
+       so a row of eight sweeps has at most four of them and loses at most
+       20 cycles, against the 32 that the specification's 4 idle cycles a
+       sweep allow. No check written from the specification catches the
+       delay, and the mutant stays open. Mutant 34 is caught
        by the ``stalls`` run, which now ends with three 64 x 16 frames in
        which ``cost_tready`` is held low once a row, at beat 5 of group 2,
        for 16 to 31 cycles stepped by row. That hold-off delays the walk's start

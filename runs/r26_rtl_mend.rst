@@ -165,7 +165,13 @@ The final stage and the flow's own timing of the routed layout
    sta: func  FF  hold   worst     -8.7 ps  total        -15.9 ps
 
 (R17 before its ECO: -40.3 ps of setup at SS and -1.8 ps of hold at FF.)
-The failing paths were not read yet.
+The five worst setup paths in the report all end in the right read path:
+``read_path_right.address_lead[3]`` to ``g_tap[14].address.select_right[11]``
+(-30.0 ps) and the sample-to-top adder of ``g_tap[5].interp`` (-27.4 ps).
+On the first, a BUFx2 repair buffer drives five loads at 141 ps of slew and
+an INVx1 drives 14 at 155 ps, both slower on the routed wires than on the
+global route's estimate, which is the kind of miss that the routed ECO's
+resizing and buffering repair.
 
 Not done yet: the routed ECO, the views, the GDS and a sign-off run of the
 mended RTL.

@@ -337,7 +337,9 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
 - a STATUS write that clears a flag and completes just before an APB reset
   can be lost (design review case 4.10); the interface says so
 - mutant 96 of the revised fetch planner survives the testbench: it adds
-  fetches and changed no output in any run (design review case 3.9)
+  fetches, and on one constructed right grid starts a sweep 4 cycles late,
+  within the idle cycles that the specification allows, with every beat
+  equal to the model (design review case 3.9)
 - timing on R23's layout (R17's after the routed ECO of R22's repair
   step): setup -4.9 ps at SS on 3 endpoints of the right window's read
   cone (TNS -0.01 ns), and hold -1.3 ps at FF on one SRAM write-data pin;
