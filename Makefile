@@ -31,7 +31,8 @@ GLOBAL_ROUTE_INPUTS := flow/route_global.tcl flow/hold_chains.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := flow/route_detail.tcl flow/settings.tcl $(DESIGN_DIR)/6_1_global_route.odb
 ECO_INPUTS := flow/eco.tcl flow/hold_chains.tcl $(FLOW_COMMON) $(DESIGN_DIR)/6_route.odb
 ECO_ROUTE_INPUTS := flow/eco_route.sh flow/eco_pins.txt flow/eco_check.tcl flow/eco_route.tcl flow/settings.tcl $(DESIGN_DIR)/6_eco_grt.odb $(DESIGN_DIR)/6_eco_cells.txt
-ECO_CLEAN_INPUTS := flow/eco_clean.tcl flow/settings.tcl $(DESIGN_DIR)/6_eco.odb $(DESIGN_DIR)/reports/eco_drc.rpt
+ECO_CLEAN_INPUTS := flow/eco_clean.tcl flow/eco_clean_pins.txt flow/settings.tcl $(DESIGN_DIR)/6_eco.odb $(DESIGN_DIR)/reports/eco_drc.rpt \
+  $(DESIGN_DIR)/6_eco_cells.txt $(DESIGN_DIR)/6_eco_pins.txt
 # The final stage takes the ECO's database only with ECO=1
 ECO ?= 0
 ROUTED_DB := $(if $(filter 1,$(ECO)),6_eco_clean.odb,6_route.odb)

@@ -9,6 +9,9 @@ set_thread_count $threads
 read_db $design_dir/6_eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
 
 set step_start [clock seconds]
 proc step_done {name} {
@@ -61,8 +64,152 @@ dict for {name net} $marker_nets {
 puts "eco_clean: $markers markers after the ECO's route, [dict size $marker_nets] nets routed again: [dict keys $marker_nets]"
 step_done "nets routed again"
 
-# Route in detail without the filler cells
+# Take the ECO's buffers with distant loads out of the window regions
+# The ECO's legalization joins each new buffer driven from a window region
+# to that region. In R27 three wire buffers of the right read path stayed at
+# their drivers in the west planes, 115 to 128 um from their four NOR2 loads,
+# whose inputs then saw 393 to 464 ps of slew (limit 320 ps) and the worst
+# setup paths (-49.7 ps at SS). Such a buffer leaves the region and goes
+# halfway between its driver and its loads.
 remove_fillers
+global_route -start_incremental
+proc in_window {x y} {
+  foreach region [$::block getRegions] {
+    if {![string match window_* [$region getName]]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set handle [open $design_dir/6_eco_cells.txt]
+set eco_cells [split [string trim [read $handle]] "\n"]
+close $handle
+set moved {}
+foreach name $eco_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getRegion] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set outside 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found || [in_window $x $y]} {
+      set outside 0
+      break
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$outside || $loads == 0 || !$found} {
+    continue
+  }
+  set load_x [expr {$sum_x / $loads}]
+  set load_y [expr {$sum_y / $loads}]
+  set distance [expr {abs($load_x - [lindex [$inst getLocation] 0]) + abs($load_y - [lindex [$inst getLocation] 1])}]
+  if {$distance < 60000} {
+    continue
+  }
+  set region [$inst getRegion]
+  $region removeInst $inst
+  [$block findGroup [$region getName]] removeInst $inst
+  $inst setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  lappend moved $inst
+  puts [format "eco_clean: %s leaves %s, %.1f um from its %d loads" $name [$region getName] [expr {$distance / 1000.0}] $loads]
+}
+
+# Legalize only the moved buffers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved_nets [dict create]
+foreach inst $moved {
+  lassign [$inst getLocation] x y
+  puts [format "eco_clean: %s placed at %.1f %.1f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set moved_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $moved_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "eco_clean: [llength $moved] buffers moved, [dict size $moved_nets] nets routed again"
+step_done "buffers moved"
+
+# Route again the nets of pins without an access point
+# The ECO's route named them (6_eco_pins.txt), and this step's first
+# attempt one more (flow/eco_clean_pins.txt).
+set pin_nets 0
+foreach pins_file [list $design_dir/6_eco_pins.txt [file join [file dirname [info script]] eco_clean_pins.txt]] {
+  set handle [open $pins_file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name eq "" || [string match "#*" $name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_clean: pin $name: no such cell"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_clean: pin $name: no such connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr pin_nets
+    }
+  }
+  close $handle
+}
+puts "eco_clean: $pin_nets nets of pins without an access point routed again"
+
+# Route in detail without the filler cells
 file delete $reports_dir/eco_clean_drc.rpt
 detailed_route \
   -output_drc $reports_dir/eco_clean_drc.rpt \
