@@ -34,7 +34,8 @@ at SS and 1 hold endpoint by 1.3 ps at FF, electrical on 10 slew pins at
 SS), and the tables below come from its hand-off build after that run.
 R23's RTL is that before commit a8092f7, which changed the fetch planner and
 the command link's resets. The views of the current RTL will replace these
-tables once its layout (run R26) is routed and signed off. The ports, clocks
+tables once its layout (run R26, taken through the routed ECO in run R27)
+is free of router violations and signed off. The ports, clocks
 and resets that you connect are the same.
 
 Hand-off views

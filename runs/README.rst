@@ -400,3 +400,15 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 416 left by the router
      - 121,265 cells
      - ``r26_rtl_mend.rst``
+   * - R27
+     - 9cc42b0 (ECO), b91796c (last step)
+     - R26's routed layout through the routed ECO (repair, eleven-pass
+       route in 4 h 0 min with two restarts), final stage and the flow's
+       timing; the last ECO step started
+     - -49.7 (routed, flow's timing)
+     - -0.13
+     - +4.5 (FF, flow's timing)
+     - none
+     - 3 left by the ECO's route
+     - 121,622 cells
+     - ``r27_eco_route_r26.rst``
