@@ -404,7 +404,7 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 9cc42b0 (ECO), b91796c (last step)
      - R26's routed layout through the routed ECO (repair, eleven-pass
        route in 4 h 0 min with two restarts), final stage and the flow's
-       timing; the last ECO step started
+       timing; the last ECO step stopped after two passes (586 left)
      - -49.7 (routed, flow's timing)
      - -0.13
      - +4.5 (FF, flow's timing)

@@ -190,8 +190,10 @@ buffers whose halfway point lies inside the planes were placed on the
 regions' edges (``wire19267`` at x = 170.4 um, the east edge, 58 um from
 its driver's side and 72 um from its loads). Rerouting the 33 nets and
 their neighbours left 1,277 violations after the router's first pass
-(19 minutes), and the passes that follow take about 20 minutes each.
-The step's later passes and its result are not yet recorded.
+(20 min 33 s, peak 47.8 GB) and 586 after the second (23 min 20 s). The
+run was stopped early in the third pass with no database, since the
+remaining passes would have taken about two hours more. The next run of
+``make eco-clean`` starts again from ``6_eco.odb``.
 
 Layout check
 ============

@@ -57,10 +57,11 @@ drivers, stayed 115 to 130 um from their loads, and every failing setup
 path runs through two of them. The last ECO step (`make eco-clean`,
 commit b91796c) takes such buffers out of the regions and halfway to their
 loads, and routes again the nets of the route's markers.
-Its route re-routes those 33 nets and every neighbour that they disturb.
-On commit b91796c it had 1,277 violations after its first pass, and each
-later pass takes about 20 minutes. It has not yet ended, so no database of
-the current RTL is free of router violations, and none has a sign-off run.
+Its route takes up those 33 nets and every neighbour that they disturb.
+Its run on commit b91796c left 1,277 violations after the first pass and
+586 after the second (about 20 minutes each), and was stopped in the third
+with no database. No database of the current RTL is therefore free of
+router violations, and none has a sign-off run.
 
 ### Earlier layouts
 
@@ -180,7 +181,8 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   their drivers; the ECO's route left 3 router violations (two shorts); and
   3 of the 512 window read paths run on 100.1 to 103.7 um of routed wire,
   over the specification's 100 um. The last ECO step that moves those
-  buffers and routes the markers' nets again has not ended, and the final
+  buffers and routes the markers' nets again was stopped after two of its
+  passes (586 violations left), and the final
   views, the GDS and a sign-off run of the current RTL are still to come.
   `signoff/pending` still holds R23's rows
 - `flow/eco.tcl` joins the repair's new buffers to the window region of
