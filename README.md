@@ -284,7 +284,9 @@ time on an idle machine was taken. On a clean clone of commit 1bc09db, `.ci/run`
 with a cleared environment and an empty HOME in 540 s, beside the routed
 ECO's repair step; the rehearsal just before, on commit 1cee913, failed in
 synthesis when Yosys ran away (see the open items), which `flow/synth.sh`
-now meets with a memory cap and a second attempt.
+now meets with a memory cap and a second attempt. On a clean clone of commit 529dfde,
+`.ci/run` passed with a cleared environment and an empty HOME in 789 s on
+an otherwise idle machine.
 
 ## Building
 
