@@ -279,8 +279,7 @@ row without a colon) as a listed miss and does not count it. Every other
 failure stops CI. At `THREADS=8` CI took 22 minutes on a clean clone of
 commit 26123d8 (`runs/c3_ci_time.rst`). With the bit-plane regions, `.ci/run` on a
 clean clone of commit 4430311 passed with an empty HOME in 1,538 s (25.6
-minutes) while a detailed-routing probe ran at 8 threads beside it; no
-time on an idle machine was taken. On a clean clone of commit 1bc09db, `.ci/run` passed
+minutes) while a detailed-routing probe ran at 8 threads beside it. On a clean clone of commit 1bc09db, `.ci/run` passed
 with a cleared environment and an empty HOME in 540 s, beside the routed
 ECO's repair step; the rehearsal just before, on commit 1cee913, failed in
 synthesis when Yosys ran away (see the open items), which `flow/synth.sh`
