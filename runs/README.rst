@@ -412,3 +412,15 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 3 left by the ECO's route
      - 121,622 cells
      - ``r27_eco_route_r26.rst``
+   * - R28
+     - 19be774 (last ECO step, scripts of b91796c), f847ff4 (sign-off)
+     - R27's routed ECO through the last ECO step (eight-pass route in
+       1 h 59 min), final stage, ``make signoff`` with SIGNOFF FAIL
+       (failed: rtl; open: electrical) and the hand-off views
+     - +4.0 (routed, sign-off)
+     - 0.0
+     - +4.5 (FF, sign-off)
+     - none
+     - 0 left by the router, 0 by sign-off
+     - 121,622 cells (17,254 um2)
+     - ``r28_eco_clean_r27.rst``

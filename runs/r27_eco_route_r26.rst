@@ -161,7 +161,8 @@ its driver (``join_window_regions``), so they stayed beside their drivers,
 115 to 130 um from their loads. R23's slew misses behind one BUFx3
 (``net19063``, 139 um) look the same, but that buffer's region was not
 traced. The thirteenth pin,
-``place8470/A`` (327 ps), is an AO21x1 driving 48 um outside the regions.
+``place8470/A`` (327 ps), is the input of a BUFx6f that an AO21x1 drives
+from 48 um away, outside the regions (read in run R28).
 
 Last ECO step
 =============
