@@ -13,13 +13,13 @@ passes through it north to south in two register stages.
 The picture shows the placed design of run R26 (commit b08a75f) by unit:
 SRAM macros in black, the window's eight bit-plane regions and their select
 band left of centre, the through-bus bands along the north and south edges.
-The routed picture of run R23 follows the sign-off status.
+The routed picture of run R28 follows the sign-off status.
 
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts, and no sign-off run has been made on a layout of the current
-RTL yet.
+command counts. The last sign-off run, on the current RTL's layout (run R28),
+ended with SIGNOFF FAIL: the RTL comparison failed, and one slew pin is open.
 
 The RTL changed at commits a8092f7 and b08a75f. The fetch planner now closes a
 plan whose readers would span more than two rows, or early on a full queue,
@@ -36,93 +36,94 @@ change (record in `runs/r26_rtl_mend.rst`).
 ### Layout of the current RTL
 
 Run R26 laid out that RTL from an empty build with the stage scripts of
-commit b08a75f: placement at +3.4 ps of setup at SS (49% utilization), the
-global route stage at +0.3 ps of setup at SS and -4.7 ps of hold at FF by
-the estimate with no overflow and 121,265 cells, and detailed routing at 14
-threads with 416 violations left after six passes (2 h 39 min, peak
-47.4 GB). The flow's timing of that routed layout read -30.0 ps of setup
-at SS and -8.7 ps of hold at FF.
+commit b08a75f; its detailed routing at 14 threads left 416 violations
+after six passes (2 h 39 min, peak 47.4 GB), and the flow's timing read
+-30.0 ps of setup at SS and -8.7 ps of hold at FF. Run R27 took it through
+the routed timing ECO (commit 9cc42b0: setup repaired to 8 ps, slew and
+capacitance to 10% inside their limits; 258 hold delay cells, 413 cells
+changed), whose route left 3 violations after 4 h 0 min, and whose
+legalization kept three wire buffers in the window regions of their
+drivers, 115 to 130 um from their loads, which cost 49.7 ps of setup at
+SS (`runs/r27_eco_route_r26.rst`).
 
-Run R27 took R26's routed layout through the routed timing ECO with the
-stage scripts of commit 9cc42b0, which repairs setup to 8 ps and slew and
-capacitance to 10% inside their limits (record in
-`runs/r27_eco_route_r26.rst`). The repair inserted 258 hold delay cells
-and changed 413 cells, and the ECO's route (eleven passes, 4 h 0 min with
-two restarts on DRT-1231, peak 47.8 GB) left 3 router violations, two of
-them shorts. The flow's timing of that database meets hold at every corner
-(worst +4.5 ps at FF) but misses setup by 49.7 ps at SS (TNS -0.13 ns),
-with 13 slew misses up to 464 ps against 320 ps. Three wire buffers of the
-repair, joined by the ECO's legalization to the window regions of their
-drivers, stayed 115 to 130 um from their loads, and every failing setup
-path runs through two of them. The last ECO step (`make eco-clean`,
-commit b91796c) takes such buffers out of the regions and halfway to their
-loads, and routes again the nets of the route's markers.
-Its route takes up those 33 nets and every neighbour that they disturb.
-Its run on commit b91796c left 1,277 violations after the first pass and
-586 after the second (about 20 minutes each), and was stopped in the third
-with no database. No database of the current RTL is therefore free of
-router violations, and none has a sign-off run.
+Run R28 ran the last ECO step (`make eco-clean ECO=1 ROUTE_THREADS=14`,
+stage scripts of commit b91796c) on R27's database: it moved eleven
+buffers of the ECO out of the window regions and halfway to their loads,
+and routed again the nets of the route's 3 markers and of the pins without
+an access point. Its detailed route reached 0 violations after eight
+passes in 1 h 59 min at 14 threads (peak 47.8 GB). `make signoff ECO=1
+ROUTE_THREADS=14 THREADS=12 SIGNOFF_ARGS=--record` on commit f847ff4 wrote
+`runs/signoff.csv` (record in `runs/r28_eco_clean_r27.rst`):
+
+    SIGNOFF FAIL caelum_dcf (not signed off): 26 passed; failed: rtl; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup (+4.0 ps at SS) and hold (+4.5 ps at FF) are met at every corner in
+both modes, routing has 0 violations, opens and shorts, and LVS, DRC, IR
+drop, the clocks, the comparison of the final netlist with the synthesized
+one and the bench on both netlists pass. Open on its pending row is one
+slew pin at SS (`place8470/A`, 327.1 ps against 320 ps). The RTL comparison
+fails on 528 registers, all in the right window's storage and the right
+taps' sample registers. The final netlist numbers the right window's 22
+stored columns from the lead end, while the RTL's array has 24 columns,
+of which two have not been written since commit a8092f7, so the two sides'
+names lie 16 bits apart in a shift chain whose stages share one next-state
+function. This cause is read from the netlist's D cones and is not proved;
+`signoff/pending` now lists the item with it. The project's own checks in
+the same make command pass: the scan shift through 8 chains, the
+four-state reset check, and the layout check, whose one failure is listed:
+3 of the 512 window read paths run on 100.1 to 104.3 um of routed wire.
+
+![Routed layout](doc/images/routed.png)
+
+The routed picture is drawn from R28's GDS (`make routed-picture ECO=1
+ROUTE_THREADS=14` on commit f847ff4's build). The SRAM macros have no
+layout in the kit and show as outlines.
 
 ### Earlier layouts
 
 Runs R1 to R24 laid out the RTL before commit a8092f7. Their records are
 in `runs/`, and `runs/README.rst` has the run table. The last of them to be
 signed off was R23 (R17's routed layout after its routed ECO), with `make
-signoff ECO=1 ROUTE_THREADS=14 THREADS=12 SIGNOFF_ARGS=--record` on commit
-8e48e0e, which wrote `runs/signoff.csv`:
-
-    SIGNOFF FAIL caelum_dcf (not signed off): 24 passed; failed: routing, lvs; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-`routing` and `lvs` failed only on pending rows that named misses no longer
-there (the rows were then taken out, and `signoff run --only lvs,routing`
-passed both). Open were 3 setup misses of up to 4.9 ps at SS, one hold miss
-of 1.3 ps at FF and 10 slew misses up to 368.3 ps, four of them behind one
-BUFx3 on a 139 um net, as in R27 (that buffer's region was not traced). `signoff/pending` still holds those rows with R23's figures,
-and the layout rows of the targets table below are R23's unless R27 is
-named.
-
-![Routed layout](doc/images/routed.png)
-
-The routed picture is drawn from R23's GDS (`make routed-picture ECO=1
-ROUTE_THREADS=14` on commit 8e48e0e). The SRAM macros have no layout in the kit and show as
-outlines.
+signoff` on commit 8e48e0e: SIGNOFF FAIL with routing and lvs failed only
+on stale pending rows, and open 3 setup misses of up to 4.9 ps at SS, one
+hold miss of 1.3 ps at FF and 10 slew misses up to 368.3 ps. Its RTL
+comparison passed.
 
 ## Targets and measured results
 
-Figures come from run R1 (the stage inputs of commit 24dd20c), run R2
-(R1's databases through the clock tree, routed with the stage inputs of
-commit 1e85cf6, and `make signoff` on commit 056151f), run R23 (R17's
-layout after the routed ECO of R22's repair step, `make signoff` started
-on commit 8e48e0e) or run R27 (the current RTL's layout after the routed
-ECO, the flow's own timing), as the last column says. R1, R2 and R23 are
-layouts of the RTL before commit a8092f7. `runs/README.rst` has the run
-table and a record of each run that decided something.
+Figures come from run R1 (the stage inputs of commit 24dd20c), run B2 (the
+workload on the RTL of commit b08a75f), run R26 (the current RTL laid out
+from an empty build with the stage scripts of commit b08a75f) or run R28
+(R26's layout after the routed ECO of R27 and the last ECO step, `make
+signoff` on commit f847ff4), as the last column says. R1 is a layout of
+the RTL before commit a8092f7. `runs/README.rst` has the run table and a
+record of each run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | workload run on the RTL of commit b08a75f (B2: 140.61) |
+| throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | workload run on the RTL of commit b08a75f (B2: 140.61; R28's sign-off: 140.61) |
 | testbench runs on the RTL | every run passes | 11 of 11 at 16 taps; 10 of 10 at 12 taps (`make bench12`, without the workload, whose limit holds at 16 taps); `make link-reset` 8 of 8 cases at both sizes | `signoff --only lock,design,bench,coverage,mutants` and the two targets on commit b08a75f |
-| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 85% (29 of 30, 17 of 20; survivors 28, 96, 98 and 100, design review case 3.9) | `signoff --only design,bench,mutants` on the testbench of the commit that adds `plan_queue64` (RTL of b08a75f) |
+| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 85% (29 of 30, 17 of 20; survivors 28, 96, 98 and 100, design review case 3.9) | `signoff --only design,bench,mutants` on the testbench of the commit that adds `plan_queue64` (RTL of b08a75f); the same survivors in R28's sign-off |
 | line and branch coverage | 90% / 90% | 98.40% / 97.36% | commit b08a75f, and in CI |
-| four-state reset check | no control output unknown | pass | `scripts/check_reset_x.sh` |
-| cells at 16 taps (synthesis) | at most 144,000 (1.5 x 96,000) | 100,407 total, 94,231 logic | R1 |
-| placed worst setup slack at SS, `func` | no worse than -44 ps at placement | +2.2 ps (no negative slack) | R1 |
-| utilization | 47% at the start | 47.2% after placement | R1 |
-| outline | about 1.6:1, long edges north and south | die 310.878 x 196.560 um (1.58:1) | R1 |
-| SLVT share | at most 32% of cells | 6.7% of placed cells, 5.9% after the tree | R1 |
-| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist | R23, `make signoff` |
-| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 20 of 20 | R23, `make signoff` |
-| RTL comparison (`rtl`) | every point proved | 7 of 7 items pass with the stack raised (R21's whole run: Yosys died with SIGSEGV inside the check at the default 8 MB stack) | R23, `make signoff` |
-| setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | setup -4.9 ps at SS on 3 endpoints of the right window's read cone (TNS -0.01 ns), met elsewhere; hold -1.3 ps at FF (1 SRAM write-data pin); hold at SS and TT met (R21: -185.0 ps on 7 SRAM pins behind misplaced ECO delay cells; R17: -40.3 ps on 39, -1.8 ps on 8). Current RTL, R27 after the routed ECO: setup -49.7 ps at SS, hold met (+4.5 ps at FF) | R23, `make signoff`; R27 by the flow's timing |
-| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 10 pins over 320 ps at SS (worst 368.3 ps), 4 at TT, 4 at FF; no capacitance miss (R21: 19, 7, 4 and 2 capacitance misses; R17: 248, 22, 35 and 1) | R23, `make signoff` |
-| clock pin slew at TT (`clocks`) | at most 60 ps | 56.1 ps, 0 of 18,656 pins over (R2: 67.0 ps on 10 pins) | R23, `make signoff` |
-| port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 25.9 ps (R21: 26.1 ps; R2: 37.6 ps at SS) | R23, `make signoff` |
-| static IR drop (`ir`) | 3% per rail | 9.63 mV (1.38%) on VSS, 9.49 mV (1.36%) on VDD | R23, `make signoff` |
-| power at TT with the workload's activity (`power`) | reported | 105.2 mW (57.7 mW macros, 15.4 mW clock) | R23, `make signoff` |
-| router violations after detailed routing (`routing`) | none | 0 left by the ECO's route after ten passes, 0 by sign-off's routing check, which failed in the run only on its stale pending row and passed 5 of 5 with `--only lvs,routing` after the row was taken out (R21: 54 and 52; R17 before the ECO: 83 and 65) | R23, ECO stage, `make signoff` and `signoff run --only lvs,routing` |
-| LVS (`lvs`) | no open, short or port miss | no short; the item failed in the run only on its stale pending row, and `--only lvs,routing` passed 7 of 7 after the row was taken out (R21: 11 shorts) | R23, `make signoff` and `signoff run --only lvs,routing` |
-| DRC (`drc`) | no violation | pass | R23, `make signoff` |
-| window read path wire | at most 100 um routed | 96.0 um routed, none of 512 over 100 um (R21: 96.3 um; R17: 96.7 um; 74.0 um by placement) on the bit-plane floorplan; R2's single region: 451.8 um, 510 over 100 um. Current RTL, R27 after the ECO's route: 103.7 um, 3 over 100 um | R23 and R27, layout check on the final database |
+| four-state reset check | no control output unknown | pass | `scripts/check_reset_x.sh`, also in R28's `make signoff` |
+| cells at 16 taps (synthesis) | at most 144,000 (1.5 x 96,000) | 109,697 standard cells, 102,621 logic (R1 on the older RTL: 100,407 and 94,231) | R26's synthesis, count from R28's `make signoff` |
+| placed worst setup slack at SS, `func` | no worse than -44 ps at placement | +3.4 ps (R1: +2.2 ps) | R26 |
+| utilization | 47% at the start | 49% after placement, 51.1% of the core routed (R1: 47.2% after placement) | R26, R28 |
+| outline | about 1.6:1, long edges north and south | die 310.878 x 196.560 um (1.58:1) | R1, unchanged in R28 |
+| SLVT share | at most 32% of cells | 5.2% of 121,622 routed cells (R1: 6.7% placed) | R28, layout check |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist, and its self-test | R28, `make signoff` |
+| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 22 of 22 (eleven tests on each netlist) | R28, `make signoff` |
+| RTL comparison (`rtl`) | every point proved | FAIL: 5 of 6 items; 660 of 660 outputs, every clock, reset and macro input proved, but 528 of 19,245 registers differ or have no partner, all in the right window's storage and the right taps' samples (cause read, not proved: the two sides number the window's columns 16 bits apart; see the sign-off status). R23 on the older RTL: 7 of 7 | R28, `make signoff` |
+| setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | met: setup +4.0 ps at SS, hold +4.5 ps at FF (R27 before the last ECO step: setup -49.7 ps at SS by the flow's timing; R23 on the older RTL: -4.9 ps and -1.3 ps) | R28, `make signoff` |
+| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 1 pin over 320 ps at SS in both modes (`place8470/A`, 327.1 ps), none at TT (worst 299.7 ps) or FF (315.3 ps); no capacitance miss (worst 17.4 of 23.04 fF). R23: 10, 4 and 4 slew pins | R28, `make signoff` |
+| clock pin slew at TT (`clocks`) | at most 60 ps | 48.8 ps, 0 of 19,279 pins over | R28, `make signoff` |
+| port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 34.1 ps at SS, 25.4 ps at TT, 22.6 ps at FF | R28, `make signoff` |
+| static IR drop (`ir`) | 3% per rail | 10.56 mV (1.51%) on VSS, 9.44 mV (1.35%) on VDD | R28, `make signoff` |
+| power at TT with the workload's activity (`power`) | reported | 106.5 mW (57.7 mW macros, 15.9 mW clock) | R28, `make signoff` |
+| router violations after detailed routing (`routing`) | none | 0 left by the last ECO step's route after eight passes, 0 violations, opens and shorts by sign-off's routing check (R27's ECO route: 3) | R28, ECO stage and `make signoff` |
+| LVS (`lvs`) | no open, short or port miss | 7 of 7 items: no short, 0 of 122,012 nets open, every port labelled | R28, `make signoff` |
+| DRC (`drc`) | no violation | pass | R28, `make signoff` |
+| window read path wire | at most 100 um routed | 104.3 um, 3 of 512 over 100 um (100.1, 102.5 and 104.3 um), a listed miss; R23 on the older RTL: 96.0 um, none over | R28, layout check on the final database |
 
 The design is one level, so sign-off's flat timing of the routed block is its
 only timing, and no separate flat-timing script exists.
@@ -169,22 +170,32 @@ Closed:
 - the routed ECO as scripted stages: repair with margins on the extracted
   parasitics, delay cells at their pins, the router checker's markers and
   the changed nets routed again, and a retry on DRT-1231 with the named
-  pins' nets
-- hold on the current RTL's routed layout: after the routed ECO the flow's
-  timing meets hold at SS, TT and FF in both modes (R27, +4.5 ps at FF)
+  pins' nets; then the last ECO step, which takes far buffers out of the
+  window regions and routes the markers' nets again
+- timing, routing and LVS on the current RTL's layout: R28's sign-off run
+  meets setup and hold at SS, TT and FF in both modes (+4.0 ps setup at
+  SS, +4.5 ps hold at FF), with 0 router violations, opens and shorts,
+  and passes LVS, DRC, IR drop, the clocks, the final netlist's comparison
+  with the synthesized one and the bench on both netlists
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- the current RTL's layout (R27, `runs/r27_eco_route_r26.rst`): after the
-  routed ECO the flow's timing misses setup by 49.7 ps at SS (TNS
-  -0.13 ns) with 13 slew misses up to 464 ps, all but one behind three
-  repair buffers that the ECO's legalization kept in the window regions of
-  their drivers; the ECO's route left 3 router violations (two shorts); and
-  3 of the 512 window read paths run on 100.1 to 103.7 um of routed wire,
-  over the specification's 100 um. The last ECO step that moves those
-  buffers and routes the markers' nets again was stopped after two of its
-  passes (586 violations left), and the final
-  views, the GDS and a sign-off run of the current RTL are still to come.
-  `signoff/pending` still holds R23's rows
+- the RTL comparison of R28's layout fails on 528 registers of the right
+  window's storage and the right taps' samples. Read from the netlist, not
+  proved: the netlist numbers the 22 stored columns of the window from the
+  lead end, while the RTL's array keeps 24 columns, two of them never
+  written since commit a8092f7, so the names of the two sides lie 16 bits
+  apart in a shift chain. The mend (an array sized to its stored columns,
+  or synthesis that keeps the flops' names) needs a new layout
+- one slew pin at SS on R28's layout, `place8470/A` at 327.1 ps against
+  320 ps, in both modes: a BUFx6f of the placement's repair whose input
+  an AO21x1 drives from 48 um away; no ECO has been run for it
+- 3 of the 512 window read paths of R28's layout run on 100.1 to 104.3 um
+  of routed wire, over the specification's 100 um (a listed miss of the
+  layout check): each passes a placement buffer that drives one
+  lead-column bit to 24 loads, whose routed tree reaches the path's load
+  after 52 to 53 um of wire
+- the hand-off views in `doc/` come from R28, a layout that is not
+  signed off
 - `flow/eco.tcl` joins the repair's new buffers to the window region of
   their driver even when their loads lie far outside it (the cause of
   R27's slew misses; R23's, behind one BUFx3 on a 139 um net, look the
@@ -201,11 +212,12 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   equal to the model (design review case 3.9)
 - machine time and memory: `make signoff` from an empty build within 6
   hours at a pinned thread count, with detailed routing under 40 GB, is not
-  met. For R26 and R27 the stages took: synthesis 104 s, placement 624 s,
+  met. For R26 to R28 the stages took: synthesis 104 s, placement 624 s,
   tree 836 s and global route 1,317 s at 8 threads, detailed routing
   9,551 s at 14 threads (peak 47.4 GB), the ECO's repair 600 s and its
   route 4 h 0 min at 14 threads with two restarts on DRT-1231 (peak
-  47.8 GB), and each pass of the last ECO step's route about 20 minutes. The
+  47.8 GB), and the last ECO step's route 1 h 59 min at 14 threads (R28,
+  peak 47.8 GB), one of its passes 38 minutes on about one core. The
   stages ran as several make commands, so no single `make signoff` from an
   empty build has been timed. Tried without a cure: the global route
   stage's repairs without the resistance-aware reroutes (R11), two
