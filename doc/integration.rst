@@ -17,26 +17,25 @@ the first of them names the run and the commit. Where a table reads "Not
 measured", the build it was generated from did not hold that view, and the
 reason is given. Figures quoted in the text from an earlier run name that
 run. Runs R1 and R2 come from an older flow than the one in this
-repository; the tables come from run R23, run R17's routed layout after
-the routed timing ECO.
+repository; the tables come from run R28, run R26's routed layout after
+the routed timing ECO (run R27) and its last step.
 
 .. include:: integration_figures.rst
    :start-after: .. begin source
    :end-before: .. end source
 
 The design is not signed off (see the section "What is not signed off").
-Run R17 routed the current flow's layout in detail, and run R23 took it
-through the routed timing ECO, whose detailed route left no router
-violation. R23's sign-off run ended with SIGNOFF FAIL (failed: routing and
-lvs, only on pending rows that named misses no longer there and that were
-taken out after the run; open: slack on 3 setup endpoints by up to 4.9 ps
-at SS and 1 hold endpoint by 1.3 ps at FF, electrical on 10 slew pins at
-SS), and the tables below come from its hand-off build after that run.
-R23's RTL is that before commit a8092f7, which changed the fetch planner and
-the command link's resets. The views of the current RTL will replace these
-tables once its layout (run R26, taken through the routed ECO in run R27)
-is free of router violations and signed off. The ports, clocks
-and resets that you connect are the same.
+Run R26 laid out the current RTL, run R27 took it through the routed timing
+ECO, and run R28 through the ECO's last step, whose detailed route left no
+router violation. R28's sign-off run ended with SIGNOFF FAIL: setup and
+hold are met at every corner in both modes (+4.0 ps of setup at SS, +4.5 ps
+of hold at FF), and routing, LVS, DRC and IR drop pass, but the comparison
+of the final netlist with the RTL fails on 528 registers of the right
+window's storage and its readers, whose names the netlist and the RTL
+number 16 bits apart (a cause read from the netlist, not proved), and one
+pin misses the slew limit at SS by 7.1 ps. The tables below come from
+R28's hand-off build after that run. The ports, clocks and resets that you
+connect are those of the current RTL.
 
 Hand-off views
 ==============
@@ -205,7 +204,8 @@ corner, SRAM clock pins left out.
 For comparison, sign-off of run R2 (an older flow, with R1's clock tree) read
 618.9 ps of clock latency at SS with 86.2 ps of skew, and held the port
 registers within 37.6 ps of the mean arrival at SS, 32.6 ps at TT and
-29.5 ps at FF, against 44.45 ps (5% of the period).
+29.5 ps at FF, against 44.45 ps (5% of the period). R28's sign-off run held
+them within 34.1 ps at SS, 25.4 ps at TT and 22.6 ps at FF.
 
 Scan chains
 ===========
@@ -314,10 +314,13 @@ lengthen.
    :end-before: .. end window
 
 The specification allows at most 100 um of routed wire on any read path.
-On run R23's routed layout the longest of the 512 paths runs on 96.0 um of
-routed wire, none over 100 um (run R21: 96.3 um; run R17 before the ECO: 96.7 um, and
-74.0 um by placement), and on R17 the flow's own timing gave them
-+172.8 ps of setup at SS. The figures of runs R2 and R1
+On run R28's routed layout the longest of the 512 paths runs on 104.3 um of
+routed wire, and 3 are over 100 um (100.1, 102.5 and 104.3 um): each passes
+a placement buffer that drives one lead-column bit of the right window to
+24 loads, whose routed tree reaches the path's load after 52 to 53 um of
+wire. This miss is open. On the RTL before commit a8092f7, run R23's routed
+layout kept all 512 paths under 100 um (96.0 um at most; run R17 before the
+ECO: 96.7 um, and 74.0 um by placement). The figures of runs R2 and R1
 belong to the older flow, whose single region held only the storage flops
 and the read registers while the select logic spread around it. There run
 R2 measured 451.8 um of routed wire, with 510 of the 512 paths over 100 um,
@@ -346,7 +349,9 @@ are the drop figures that include them.
 
 Run R2 (an older flow) read 109.6 mW at TT with the workload's activity, of
 which 57.7 mW were in the macros and 17.4 mW in the clock, and a static IR
-drop of 10.6 mV (1.52%) on the worst rail against 3%. The drop in your grid
+drop of 10.6 mV (1.52%) on the worst rail against 3%. R28's sign-off run
+read 106.5 mW (57.7 mW in the macros, 15.9 mW in the clock) and 10.56 mV
+(1.51%) on VSS, 9.44 mV (1.35%) on VDD. The drop in your grid
 adds to the block's own, so your share of the supply's drop budget is what
 the block leaves.
 
