@@ -8,7 +8,7 @@ reading and arithmetic, recomputed its budgets, and reported only faults they
 could show with a failing case. Cases 1.1 to 1.11 come from that review and
 were fixed in the plan. A second reading of the fixed plan gave cases 2.1 to
 2.5. Nothing was run for either review, so every failing case below is worked
-by hand. Cases 3.1 to 3.13 are weaknesses found later by unit tests of the
+by hand. Cases 3.1 to 3.14 are weaknesses found later by unit tests of the
 read path, by the mutant runs, by placement, by the layout runs and by
 directed simulations of the finished RTL. The rewritten fetch planner
 section of the specification was then reviewed in the same way, from the
@@ -392,6 +392,23 @@ static timing of the placed design at the slow corner.
      - Fixed. The link's ``pclk`` end takes the slave's own synchronizer
        output.
      - ``link-reset``
+   * - 3.14
+     - Since the window's two lead columns became registers of their own,
+       the storage array kept 24 columns of which only 22 are written.
+       Synthesis numbers the 176 stored bits of each row from the lead
+       end, while the RTL comparison of the sign-off numbers the declared
+       array, so the two sides' names of the right window's storage lie
+       16 bits apart in a shift chain whose stages share one next-state
+       function. Run R28's sign-off failed the comparison on 528 registers
+       of that storage and of the right taps' sample registers, while the
+       final netlist matched the synthesized one and the bench passed on
+       both.
+     - medium
+     - Fixed in the RTL, not yet laid out. The array is declared with the
+       columns that are written (one unused column where the window has
+       only its two lead columns). The comparison of a floorplan database
+       of that RTL with the RTL passed every item.
+     - sign-off ``rtl``
    * - 4.1
      - The section gave no rule for when a plan's staging slot is freed. Read
        as "when the window has taken all 16 columns", the plans replaced by

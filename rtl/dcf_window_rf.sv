@@ -16,7 +16,7 @@ module dcf_window_rf #(
 
   logic       storage_clk;
   logic       lead_clk;
-  logic [7:0] pixel_store [3][COLS];
+  logic [7:0] pixel_store [3][COLS > 2 ? COLS - 2 : 1];
   logic [7:0] lead_store [3][2];
 
   // Clock the storage only when it slides, and the two lead columns also

@@ -424,3 +424,15 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 0 left by the router, 0 by sign-off
      - 121,622 cells (17,254 um2)
      - ``r28_eco_clean_r27.rst``
+   * - X4
+     - 04c8614 with the window storage sized to its written columns (the
+       RTL of the commit that adds the record)
+     - synthesis and floorplan, ``signoff --only rtl`` on that database
+       (every item passed) and the source checks of CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``x4_window_array.rst``

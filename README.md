@@ -18,10 +18,13 @@ The routed picture of run R28 follows the sign-off status.
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. The last sign-off run, on the current RTL's layout (run R28),
-ended with SIGNOFF FAIL: the RTL comparison failed, and one slew pin is open.
+command counts. The last sign-off run, on the layout of run R28, ended with
+SIGNOFF FAIL: the RTL comparison failed, and one slew pin is open. The RTL
+has changed once since (the window storage's declaration, design review
+case 3.14), so no layout of the current RTL exists yet.
 
-The RTL changed at commits a8092f7 and b08a75f. The fetch planner now closes a
+The RTL changed at commits a8092f7 and b08a75f, which R26 to R28 laid out,
+and once more after R28 (below). The fetch planner now closes a
 plan whose readers would span more than two rows, or early on a full queue,
 and opens a new plan for the same segment, whose first pixel writes its
 columns x0 and x0+1 into the window again. This mends wrong costs after long
@@ -33,7 +36,16 @@ refuses it (cases 3.11 to 3.13, 4.6 and 4.7). Every run of the testbench
 passes at 16 and at 12 taps, and the new checks fail on the RTL before the
 change (record in `runs/r26_rtl_mend.rst`).
 
-### Layout of the current RTL
+After R28, the right window's storage is declared with the 22 columns that
+are written rather than 24 (`rtl/dcf_window_rf.sv`). Nothing that is read
+or written changes; the flops now carry the same numbers in the RTL and in
+the netlist. Trial X4 (`runs/x4_window_array.rst`) synthesized it, built
+the floorplan, and ran sign-off's RTL comparison on that database, which
+passed every item; the bench, coverage, mutants (same scores and
+survivors), `make bench12`, `make link-reset` and the four-state reset
+check pass on it.
+
+### Layouts R26 to R28 (RTL of commit b08a75f)
 
 Run R26 laid out that RTL from an empty build with the stage scripts of
 commit b08a75f; its detailed routing at 14 threads left 416 violations
@@ -67,8 +79,9 @@ taps' sample registers. The final netlist numbers the right window's 22
 stored columns from the lead end, while the RTL's array has 24 columns,
 of which two have not been written since commit a8092f7, so the two sides'
 names lie 16 bits apart in a shift chain whose stages share one next-state
-function. This cause is read from the netlist's D cones and is not proved;
-`signoff/pending` now lists the item with it. The project's own checks in
+function. Trial X4 confirmed this cause: with the array declared at the
+written columns, the comparison passes (see above); `signoff/pending`
+lists the item until a layout of that RTL is signed off. The project's own checks in
 the same make command pass: the scan shift through 8 chains, the
 four-state reset check, and the layout check, whose one failure is listed:
 3 of the 512 window read paths run on 100.1 to 104.3 um of routed wire.
@@ -113,7 +126,7 @@ record of each run that decided something.
 | SLVT share | at most 32% of cells | 5.2% of 121,622 routed cells (R1: 6.7% placed) | R28, layout check |
 | scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist, and its self-test | R28, `make signoff` |
 | bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 22 of 22 (eleven tests on each netlist) | R28, `make signoff` |
-| RTL comparison (`rtl`) | every point proved | FAIL: 5 of 6 items; 660 of 660 outputs, every clock, reset and macro input proved, but 528 of 19,245 registers differ or have no partner, all in the right window's storage and the right taps' samples (cause read, not proved: the two sides number the window's columns 16 bits apart; see the sign-off status). R23 on the older RTL: 7 of 7 | R28, `make signoff` |
+| RTL comparison (`rtl`) | every point proved | FAIL: 5 of 6 items; 660 of 660 outputs, every clock, reset and macro input proved, but 528 of 19,245 registers differ or have no partner, all in the right window's storage and the right taps' samples (the two sides numbered the window's columns 16 bits apart, design review case 3.14; trial X4 passes every item on a floorplan of the current RTL). R23 on the older RTL: 7 of 7 | R28, `make signoff` |
 | setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | met: setup +4.0 ps at SS, hold +4.5 ps at FF (R27 before the last ECO step: setup -49.7 ps at SS by the flow's timing; R23 on the older RTL: -4.9 ps and -1.3 ps) | R28, `make signoff` |
 | max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 1 pin over 320 ps at SS in both modes (`place8470/A`, 327.1 ps), none at TT (worst 299.7 ps) or FF (315.3 ps); no capacitance miss (worst 17.4 of 23.04 fF). R23: 10, 4 and 4 slew pins | R28, `make signoff` |
 | clock pin slew at TT (`clocks`) | at most 60 ps | 48.8 ps, 0 of 19,279 pins over | R28, `make signoff` |
@@ -153,8 +166,8 @@ Closed:
 - the bit-exact reference model and its tests (`model/`, `tests/`)
 - the full-size RTL at 16 taps with the camera port slice, frozen at d8dc770
   and changed at a8092f7 and b08a75f for the faults of design review cases
-  3.1, 3.10 to 3.13, 4.6 and 4.7; every legal grid now gives the model's
-  costs, clamped runs included
+  3.1, 3.10 to 3.13, 4.6 and 4.7, and after R28 for case 3.14; every legal
+  grid now gives the model's costs, clamped runs included
 - the self-checking testbench with eleven runs, coverage in CI, also run at
   12 taps (`make bench12`), and the link reset bench (`make link-reset`),
   which applies the resets to the link's flops one edge apart; each new
@@ -179,13 +192,13 @@ Closed:
   with the synthesized one and the bench on both netlists
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- the RTL comparison of R28's layout fails on 528 registers of the right
-  window's storage and the right taps' samples. Read from the netlist, not
-  proved: the netlist numbers the 22 stored columns of the window from the
-  lead end, while the RTL's array keeps 24 columns, two of them never
-  written since commit a8092f7, so the names of the two sides lie 16 bits
-  apart in a shift chain. The mend (an array sized to its stored columns,
-  or synthesis that keeps the flops' names) needs a new layout
+- a layout of the current RTL: R28's layout is of the RTL before the
+  window storage was declared at its written columns, and its RTL
+  comparison fails on 528 registers of that storage and the right taps'
+  samples (design review case 3.14). Trial X4 passed the comparison on a
+  floorplan of the current RTL; the item stays open until a layout of it
+  is routed, taken through the ECO and signed off. At R26 to R28's stage
+  times that is more than one session's machine time
 - one slew pin at SS on R28's layout, `place8470/A` at 327.1 ps against
   320 ps, in both modes: a BUFx6f of the placement's repair whose input
   an AO21x1 drives from 48 um away; no ECO has been run for it
