@@ -310,7 +310,8 @@ ECO's repair step; the rehearsal just before, on commit 1cee913, failed in
 synthesis when Yosys ran away (see the open items), which `flow/synth.sh`
 now meets with a memory cap and a second attempt. On a clean clone of commit 529dfde,
 `.ci/run` passed with a cleared environment and an empty HOME in 789 s on
-an otherwise idle machine.
+an otherwise idle machine, and on a clean clone of commit 79fc675 in 738 s
+beside a placement run at 8 threads.
 
 ## Building
 
