@@ -404,10 +404,10 @@ static timing of the placed design at the slow corner.
        final netlist matched the synthesized one and the bench passed on
        both.
      - medium
-     - Fixed in the RTL, not yet laid out. The array is declared with the
-       columns that are written (one unused column where the window has
-       only its two lead columns). The comparison of a floorplan database
-       of that RTL with the RTL passed every item.
+     - Fixed. The array is declared with the columns that are written
+       (one unused column where the window has only its two lead
+       columns). That RTL synthesizes to the same netlist byte for byte,
+       and R28's second sign-off run passed the comparison.
      - sign-off ``rtl``
    * - 4.1
      - The section gave no rule for when a plan's staging slot is freed. Read

@@ -413,10 +413,12 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 121,622 cells
      - ``r27_eco_route_r26.rst``
    * - R28
-     - 19be774 (last ECO step, scripts of b91796c), f847ff4 (sign-off)
+     - 19be774 (last ECO step, scripts of b91796c), f847ff4 and 4cf5ad6
+       (sign-off)
      - R27's routed ECO through the last ECO step (eight-pass route in
        1 h 59 min), final stage, ``make signoff`` with SIGNOFF FAIL
-       (failed: rtl; open: electrical) and the hand-off views
+       (failed: rtl; open: electrical), the hand-off views, and after the
+       RTL's declaration change (same netlist) ``make signoff`` again
      - +4.0 (routed, sign-off)
      - 0.0
      - +4.5 (FF, sign-off)

@@ -201,10 +201,22 @@ reading is not a proof: the netlist's logic is not shown correct by it.
 stored columns, or synthesis that keeps the RTL's flop names, and either
 needs a new layout.
 
+Second sign-off run
+===================
+
+The RTL then declared the window storage at its written columns (trial
+X4, ``runs/x4_window_array.rst``), which synthesizes to the same netlist.
+``make signoff ECO=1 ROUTE_THREADS=14 THREADS=12 SIGNOFF_ARGS=--record``
+on commit 4cf5ad6, with the ``rtl`` pending row removed, redid synthesis
+only and wrote ``runs/signoff.csv`` again:
+
+.. code-block:: text
+
+   SIGNOFF OPEN caelum_dcf (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Not done
 ========
 
 The hand-off views were built from this layout (``make handoff
-HANDOFF_RUN=R28``); no other run followed. The slew miss at
-``place8470/A``, the three window read paths over 100 um and the RTL
-comparison stay open.
+HANDOFF_RUN=R28``). The slew miss at ``place8470/A`` and the three window
+read paths over 100 um stay open.

@@ -61,6 +61,15 @@ that CI runs:
 folder.) Coverage and the mutants' scores and survivors (28, 96, 98, 100)
 are those of commit b08a75f's RTL.
 
-This trial compares a floorplan database, not a routed one. The layout of
-the changed RTL is still to come, and the comparison of its final netlist
-with the RTL decides the item.
+This trial compared a floorplan database. The synthesized netlist of the
+changed RTL is byte for byte that of R26 (sha256 4d6b1b93 for both), so a
+new layout was not needed: ``make signoff ECO=1 ROUTE_THREADS=14
+THREADS=12 SIGNOFF_ARGS=--record`` on commit 4cf5ad6 redid synthesis only
+(95 s, same netlist), found every later stage of R28 up to date, and ended
+with:
+
+.. code-block:: text
+
+   SIGNOFF OPEN caelum_dcf (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(record of R28, ``runs/r28_eco_clean_r27.rst``).

@@ -18,13 +18,15 @@ The routed picture of run R28 follows the sign-off status.
 ## Sign-off status
 
 The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. The last sign-off run, on the layout of run R28, ended with
-SIGNOFF FAIL: the RTL comparison failed, and one slew pin is open. The RTL
-has changed once since (the window storage's declaration, design review
-case 3.14), so no layout of the current RTL exists yet.
+command counts. The last sign-off run, the second on run R28's layout (commit
+4cf5ad6), ended with SIGNOFF OPEN: every check passes but one slew pin at SS,
+which stands in `signoff/pending`. The first, on commit f847ff4, had failed
+the RTL comparison; the RTL then changed the window storage's declaration
+(design review case 3.14), which synthesizes to the same netlist byte for
+byte, so R28's layout is a layout of the current RTL.
 
-The RTL changed at commits a8092f7 and b08a75f, which R26 to R28 laid out,
-and once more after R28 (below). The fetch planner now closes a
+The RTL changed at commits a8092f7 and b08a75f, and at 79fc675 in a
+declaration that changes no gate (below). The fetch planner now closes a
 plan whose readers would span more than two rows, or early on a full queue,
 and opens a new plan for the same segment, whose first pixel writes its
 columns x0 and x0+1 into the window again. This mends wrong costs after long
@@ -43,11 +45,12 @@ the netlist. Trial X4 (`runs/x4_window_array.rst`) synthesized it, built
 the floorplan, and ran sign-off's RTL comparison on that database, which
 passed every item; the bench, coverage, mutants (same scores and
 survivors), `make bench12`, `make link-reset` and the four-state reset
-check pass on it.
+check pass on it. Its synthesized netlist is byte for byte R26's (sha256
+4d6b1b93...), so every later stage of R26 to R28 stands for it.
 
-### Layouts R26 to R28 (RTL of commit b08a75f)
+### Layout of the current RTL (R26 to R28)
 
-Run R26 laid out that RTL from an empty build with the stage scripts of
+Run R26 laid out the RTL of commit b08a75f from an empty build with the stage scripts of
 commit b08a75f; its detailed routing at 14 threads left 416 violations
 after six passes (2 h 39 min, peak 47.4 GB), and the flow's timing read
 -30.0 ps of setup at SS and -8.7 ps of hold at FF. Run R27 took it through
@@ -69,6 +72,12 @@ ROUTE_THREADS=14 THREADS=12 SIGNOFF_ARGS=--record` on commit f847ff4 wrote
 
     SIGNOFF FAIL caelum_dcf (not signed off): 26 passed; failed: rtl; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+After the RTL's declaration change, `make signoff ECO=1 ROUTE_THREADS=14
+THREADS=12 SIGNOFF_ARGS=--record` on commit 4cf5ad6 redid only synthesis,
+whose netlist came out unchanged, and wrote `runs/signoff.csv` again:
+
+    SIGNOFF OPEN caelum_dcf (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Setup (+4.0 ps at SS) and hold (+4.5 ps at FF) are met at every corner in
 both modes, routing has 0 violations, opens and shorts, and LVS, DRC, IR
 drop, the clocks, the comparison of the final netlist with the synthesized
@@ -80,9 +89,9 @@ stored columns from the lead end, while the RTL's array has 24 columns,
 of which two have not been written since commit a8092f7, so the two sides'
 names lie 16 bits apart in a shift chain whose stages share one next-state
 function. Trial X4 confirmed this cause: with the array declared at the
-written columns, the comparison passes (see above); `signoff/pending`
-lists the item until a layout of that RTL is signed off. The project's own checks in
-the same make command pass: the scan shift through 8 chains, the
+written columns, the comparison passes (see above). In the second run
+the RTL comparison passes every item. The project's own checks in
+both make commands pass: the scan shift through 8 chains, the
 four-state reset check, and the layout check, whose one failure is listed:
 3 of the 512 window read paths run on 100.1 to 104.3 um of routed wire.
 
@@ -108,7 +117,9 @@ Figures come from run R1 (the stage inputs of commit 24dd20c), run B2 (the
 workload on the RTL of commit b08a75f), run R26 (the current RTL laid out
 from an empty build with the stage scripts of commit b08a75f) or run R28
 (R26's layout after the routed ECO of R27 and the last ECO step, `make
-signoff` on commit f847ff4), as the last column says. R1 is a layout of
+signoff` on commit f847ff4 and again on commit 4cf5ad6, after the RTL's
+declaration change; both runs give the same figures, and only the second
+passes the RTL comparison), as the last column says. R1 is a layout of
 the RTL before commit a8092f7. `runs/README.rst` has the run table and a
 record of each run that decided something.
 
@@ -126,7 +137,7 @@ record of each run that decided something.
 | SLVT share | at most 32% of cells | 5.2% of 121,622 routed cells (R1: 6.7% placed) | R28, layout check |
 | scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist, and its self-test | R28, `make signoff` |
 | bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 22 of 22 (eleven tests on each netlist) | R28, `make signoff` |
-| RTL comparison (`rtl`) | every point proved | FAIL: 5 of 6 items; 660 of 660 outputs, every clock, reset and macro input proved, but 528 of 19,245 registers differ or have no partner, all in the right window's storage and the right taps' samples (the two sides numbered the window's columns 16 bits apart, design review case 3.14; trial X4 passes every item on a floorplan of the current RTL). R23 on the older RTL: 7 of 7 | R28, `make signoff` |
+| RTL comparison (`rtl`) | every point proved | 7 of 7 items; the first run on commit f847ff4 failed 528 registers of the right window's storage and readers, which the RTL's declaration change of design review case 3.14 mended without changing the netlist. R23 on the older RTL: 7 of 7 | R28, second `make signoff` |
 | setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | met: setup +4.0 ps at SS, hold +4.5 ps at FF (R27 before the last ECO step: setup -49.7 ps at SS by the flow's timing; R23 on the older RTL: -4.9 ps and -1.3 ps) | R28, `make signoff` |
 | max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 1 pin over 320 ps at SS in both modes (`place8470/A`, 327.1 ps), none at TT (worst 299.7 ps) or FF (315.3 ps); no capacitance miss (worst 17.4 of 23.04 fF). R23: 10, 4 and 4 slew pins | R28, `make signoff` |
 | clock pin slew at TT (`clocks`) | at most 60 ps | 48.8 ps, 0 of 19,279 pins over | R28, `make signoff` |
@@ -185,20 +196,14 @@ Closed:
   the changed nets routed again, and a retry on DRT-1231 with the named
   pins' nets; then the last ECO step, which takes far buffers out of the
   window regions and routes the markers' nets again
-- timing, routing and LVS on the current RTL's layout: R28's sign-off run
+- timing, routing, LVS and the RTL comparison on the current RTL's layout:
+  R28's second sign-off run passes every check but one slew pin; it
   meets setup and hold at SS, TT and FF in both modes (+4.0 ps setup at
   SS, +4.5 ps hold at FF), with 0 router violations, opens and shorts,
   and passes LVS, DRC, IR drop, the clocks, the final netlist's comparison
   with the synthesized one and the bench on both netlists
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- a layout of the current RTL: R28's layout is of the RTL before the
-  window storage was declared at its written columns, and its RTL
-  comparison fails on 528 registers of that storage and the right taps'
-  samples (design review case 3.14). Trial X4 passed the comparison on a
-  floorplan of the current RTL; the item stays open until a layout of it
-  is routed, taken through the ECO and signed off. At R26 to R28's stage
-  times that is more than one session's machine time
 - one slew pin at SS on R28's layout, `place8470/A` at 327.1 ps against
   320 ps, in both modes: a BUFx6f of the placement's repair whose input
   an AO21x1 drives from 48 um away; no ECO has been run for it
@@ -310,8 +315,9 @@ ECO's repair step; the rehearsal just before, on commit 1cee913, failed in
 synthesis when Yosys ran away (see the open items), which `flow/synth.sh`
 now meets with a memory cap and a second attempt. On a clean clone of commit 529dfde,
 `.ci/run` passed with a cleared environment and an empty HOME in 789 s on
-an otherwise idle machine, and on a clean clone of commit 79fc675 in 738 s
-beside a placement run at 8 threads.
+an otherwise idle machine, on a clean clone of commit 79fc675 in 738 s
+beside a placement run at 8 threads, and on a clean clone of commit 4cf5ad6
+in 1,295 s beside a sign-off run.
 
 ## Building
 
