@@ -82,12 +82,12 @@ Setup (+4.0 ps at SS) and hold (+4.5 ps at FF) are met at every corner in
 both modes, routing has 0 violations, opens and shorts, and LVS, DRC, IR
 drop, the clocks, the comparison of the final netlist with the synthesized
 one and the bench on both netlists pass. Open on its pending row is one
-slew pin at SS (`place8470/A`, 327.1 ps against 320 ps). The RTL comparison
-fails on 528 registers, all in the right window's storage and the right
+slew pin at SS (`place8470/A`, 327.1 ps against 320 ps). In the first run
+the RTL comparison failed on 528 registers, all in the right window's storage and the right
 taps' sample registers. The final netlist numbers the right window's 22
 stored columns from the lead end, while the RTL's array has 24 columns,
-of which two have not been written since commit a8092f7, so the two sides'
-names lie 16 bits apart in a shift chain whose stages share one next-state
+of which two had not been written since commit a8092f7, so the two sides'
+names lay 16 bits apart in a shift chain whose stages share one next-state
 function. Trial X4 confirmed this cause: with the array declared at the
 written columns, the comparison passes (see above). In the second run
 the RTL comparison passes every item. The project's own checks in
