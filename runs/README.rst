@@ -418,7 +418,8 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - R27's routed ECO through the last ECO step (eight-pass route in
        1 h 59 min), final stage, ``make signoff`` with SIGNOFF FAIL
        (failed: rtl; open: electrical), the hand-off views, and after the
-       RTL's declaration change (same netlist) ``make signoff`` again
+       RTL's declaration change (same netlist) ``make signoff`` again with
+       SIGNOFF OPEN (open: electrical, one slew pin)
      - +4.0 (routed, sign-off)
      - 0.0
      - +4.5 (FF, sign-off)
@@ -438,3 +439,15 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - -
      - -
      - ``x4_window_array.rst``
+   * - R29
+     - b36d82b
+     - R28's routed database through the new ``eco-swap`` stage (one
+       AO21x1 driver swapped from LVT to SLVT, no wire moved), final stage
+       and ``make signoff``: SIGNOFF PASS
+     - +4.0 (routed, sign-off)
+     - 0.0
+     - +4.5 (FF, sign-off)
+     - none
+     - 0 by sign-off (R28's wires)
+     - 121,622 cells (17,254 um2)
+     - ``r29_eco_swap_r28.rst``

@@ -17,13 +17,18 @@ The routed picture of run R28 follows the sign-off status.
 
 ## Sign-off status
 
-The project is not signed off. Only a `SIGNOFF PASS` of the installed `signoff`
-command counts. The last sign-off run, the second on run R28's layout (commit
-4cf5ad6), ended with SIGNOFF OPEN: every check passes but one slew pin at SS,
-which stands in `signoff/pending`. The first, on commit f847ff4, had failed
-the RTL comparison; the RTL then changed the window storage's declaration
-(design review case 3.14), which synthesizes to the same netlist byte for
-byte, so R28's layout is a layout of the current RTL.
+The current RTL's layout is signed off: `make signoff ECO=1 ROUTE_THREADS=14
+THREADS=12 SIGNOFF_ARGS=--record` on commit b36d82b (run R29, record in
+`runs/r29_eco_swap_r28.rst`) ended with
+
+    SIGNOFF PASS caelum_dcf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Only a `SIGNOFF PASS` of the installed `signoff` command counts. The layout
+was built over several make commands (R26 from an empty build, R27's routed
+ECO, R28's last ECO step, R29's threshold voltage swap), so this is not the
+from-empty run that release 1.0 asks for (open items below). The project's
+own layout check still lists one miss, 3 of the 512 window read paths over
+100 um of routed wire, which stands in `signoff/pending`.
 
 The RTL changed at commits a8092f7 and b08a75f, and at 79fc675 in a
 declaration that changes no gate (below). The fetch planner now closes a
@@ -46,9 +51,9 @@ the floorplan, and ran sign-off's RTL comparison on that database, which
 passed every item; the bench, coverage, mutants (same scores and
 survivors), `make bench12`, `make link-reset` and the four-state reset
 check pass on it. Its synthesized netlist is byte for byte R26's (sha256
-4d6b1b93...), so every later stage of R26 to R28 stands for it.
+4d6b1b93...), so every later stage of R26 to R29 stands for it.
 
-### Layout of the current RTL (R26 to R28)
+### Layout of the current RTL (R26 to R29)
 
 Run R26 laid out the RTL of commit b08a75f from an empty build with the stage scripts of
 commit b08a75f; its detailed routing at 14 threads left 416 violations
@@ -66,39 +71,32 @@ stage scripts of commit b91796c) on R27's database: it moved eleven
 buffers of the ECO out of the window regions and halfway to their loads,
 and routed again the nets of the route's 3 markers and of the pins without
 an access point. Its detailed route reached 0 violations after eight
-passes in 1 h 59 min at 14 threads (peak 47.8 GB). `make signoff ECO=1
-ROUTE_THREADS=14 THREADS=12 SIGNOFF_ARGS=--record` on commit f847ff4 wrote
-`runs/signoff.csv` (record in `runs/r28_eco_clean_r27.rst`):
+passes in 1 h 59 min at 14 threads (peak 47.8 GB). Its first sign-off run
+(commit f847ff4) failed the RTL comparison on 528 registers of the right
+window, whose storage the RTL declared with 24 columns of which 22 are
+written; the RTL's declaration change of commit 79fc675 (design review
+case 3.14) mended that without changing the netlist. Its second run
+(commit 4cf5ad6) ended SIGNOFF OPEN on one slew pin at SS, `place8470/A`
+at 327.1 ps against 320 ps, the input of a BUFx6f 48 um from its AO21x1
+driver (`runs/r28_eco_clean_r27.rst`).
 
-    SIGNOFF FAIL caelum_dcf (not signed off): 26 passed; failed: rtl; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-After the RTL's declaration change, `make signoff ECO=1 ROUTE_THREADS=14
-THREADS=12 SIGNOFF_ARGS=--record` on commit 4cf5ad6 redid only synthesis,
-whose netlist came out unchanged, and wrote `runs/signoff.csv` again:
-
-    SIGNOFF OPEN caelum_dcf (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Setup (+4.0 ps at SS) and hold (+4.5 ps at FF) are met at every corner in
-both modes, routing has 0 violations, opens and shorts, and LVS, DRC, IR
-drop, the clocks, the comparison of the final netlist with the synthesized
-one and the bench on both netlists pass. Open on its pending row is one
-slew pin at SS (`place8470/A`, 327.1 ps against 320 ps). In the first run
-the RTL comparison failed on 528 registers, all in the right window's storage and the right
-taps' sample registers. The final netlist numbers the right window's 22
-stored columns from the lead end, while the RTL's array has 24 columns,
-of which two had not been written since commit a8092f7, so the two sides'
-names lay 16 bits apart in a shift chain whose stages share one next-state
-function. Trial X4 confirmed this cause: with the array declared at the
-written columns, the comparison passes (see above). In the second run
-the RTL comparison passes every item. The project's own checks in
-both make commands pass: the scan shift through 8 chains, the
-four-state reset check, and the layout check, whose one failure is listed:
-3 of the 512 window read paths run on 100.1 to 104.3 um of routed wire.
+Run R29 added the `eco-swap` stage (`flow/eco_swap.tcl`), which swaps the
+driver of each pin over the slew limit at SS from LVT to its SLVT twin.
+The two abstracts have the same outline and pins, so no wire moves. On
+R28's database it swapped the one AO21x1, and the pin's slew at SS fell
+to 287.0 ps (a probe of R29's final database). Setup (+4.0 ps at SS) and hold (+4.5 ps at FF) are met at every
+corner in both modes, routing has 0 violations, opens and shorts, and
+LVS, DRC, IR drop, the clocks, the RTL comparison, the final netlist's
+comparison with the synthesized one and the bench on both netlists pass.
+The project's own checks in the same make command pass: the scan shift
+through 8 chains and its self-test, the four-state reset check, and the
+layout check, whose one failure is listed: 3 of the 512 window read paths
+run on 100.1 to 104.3 um of routed wire.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed picture is drawn from R28's GDS (`make routed-picture ECO=1
-ROUTE_THREADS=14` on commit f847ff4's build). The SRAM macros have no
+The routed picture is drawn from R29's GDS (`make routed-picture ECO=1
+ROUTE_THREADS=14` on commit b36d82b's build). The SRAM macros have no
 layout in the kit and show as outlines.
 
 ### Earlier layouts
@@ -115,39 +113,40 @@ comparison passed.
 
 Figures come from run R1 (the stage inputs of commit 24dd20c), run B2 (the
 workload on the RTL of commit b08a75f), run R26 (the current RTL laid out
-from an empty build with the stage scripts of commit b08a75f) or run R28
-(R26's layout after the routed ECO of R27 and the last ECO step, `make
-signoff` on commit f847ff4 and again on commit 4cf5ad6, after the RTL's
-declaration change; both runs give the same figures, and only the second
-passes the RTL comparison), as the last column says. R1 is a layout of
-the RTL before commit a8092f7. `runs/README.rst` has the run table and a
-record of each run that decided something.
+from an empty build with the stage scripts of commit b08a75f), run R28
+(R26's layout after the routed ECO of R27 and the last ECO step) or run R29
+(R28's database after the threshold voltage swap, signed off with `make
+signoff` on commit b36d82b), as the last column says. R29's sign-off gives
+the same figures as R28's two runs except the slew, so the rows that name
+R29 held on R28 as well. R1 is a layout of the RTL before commit a8092f7.
+`runs/README.rst` has the run table and a record of each run that decided
+something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | workload run on the RTL of commit b08a75f (B2: 140.61; R28's sign-off: 140.61) |
+| throughput (`bench_mpixel_per_s`) | at least 140 Mpixel/s | 140.61 | workload run on the RTL of commit b08a75f (B2: 140.61; R29's sign-off: 140.61) |
 | testbench runs on the RTL | every run passes | 11 of 11 at 16 taps; 10 of 10 at 12 taps (`make bench12`, without the workload, whose limit holds at 16 taps); `make link-reset` 8 of 8 cases at both sizes | `signoff --only lock,design,bench,coverage,mutants` and the two targets on commit b08a75f |
-| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 85% (29 of 30, 17 of 20; survivors 28, 96, 98 and 100, design review case 3.9) | `signoff --only design,bench,mutants` on the testbench of the commit that adds `plan_queue64` (RTL of b08a75f); the same survivors in R28's sign-off |
+| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 85% (29 of 30, 17 of 20; survivors 28, 96, 98 and 100, design review case 3.9) | `signoff --only design,bench,mutants` on the testbench of the commit that adds `plan_queue64` (RTL of b08a75f); the same survivors in R29's sign-off |
 | line and branch coverage | 90% / 90% | 98.40% / 97.36% | commit b08a75f, and in CI |
-| four-state reset check | no control output unknown | pass | `scripts/check_reset_x.sh`, also in R28's `make signoff` |
-| cells at 16 taps (synthesis) | at most 144,000 (1.5 x 96,000) | 109,697 standard cells, 102,621 logic (R1 on the older RTL: 100,407 and 94,231) | R26's synthesis, count from R28's `make signoff` |
+| four-state reset check | no control output unknown | pass | `scripts/check_reset_x.sh`, also in R29's `make signoff` |
+| cells at 16 taps (synthesis) | at most 144,000 (1.5 x 96,000) | 109,697 standard cells, 102,621 logic (R1 on the older RTL: 100,407 and 94,231) | R26's synthesis, count from R29's `make signoff` |
 | placed worst setup slack at SS, `func` | no worse than -44 ps at placement | +3.4 ps (R1: +2.2 ps) | R26 |
 | utilization | 47% at the start | 49% after placement, 51.1% of the core routed (R1: 47.2% after placement) | R26, R28 |
 | outline | about 1.6:1, long edges north and south | die 310.878 x 196.560 um (1.58:1) | R1, unchanged in R28 |
-| SLVT share | at most 32% of cells | 5.2% of 121,622 routed cells (R1: 6.7% placed) | R28, layout check |
-| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist, and its self-test | R28, `make signoff` |
-| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 22 of 22 (eleven tests on each netlist) | R28, `make signoff` |
-| RTL comparison (`rtl`) | every point proved | 7 of 7 items; the first run on commit f847ff4 failed 528 registers of the right window's storage and readers, which the RTL's declaration change of design review case 3.14 mended without changing the netlist. R23 on the older RTL: 7 of 7 | R28, second `make signoff` |
-| setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | met: setup +4.0 ps at SS, hold +4.5 ps at FF (R27 before the last ECO step: setup -49.7 ps at SS by the flow's timing; R23 on the older RTL: -4.9 ps and -1.3 ps) | R28, `make signoff` |
-| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 1 pin over 320 ps at SS in both modes (`place8470/A`, 327.1 ps), none at TT (worst 299.7 ps) or FF (315.3 ps); no capacitance miss (worst 17.4 of 23.04 fF). R23: 10, 4 and 4 slew pins | R28, `make signoff` |
-| clock pin slew at TT (`clocks`) | at most 60 ps | 48.8 ps, 0 of 19,279 pins over | R28, `make signoff` |
-| port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 34.1 ps at SS, 25.4 ps at TT, 22.6 ps at FF | R28, `make signoff` |
-| static IR drop (`ir`) | 3% per rail | 10.56 mV (1.51%) on VSS, 9.44 mV (1.35%) on VDD | R28, `make signoff` |
-| power at TT with the workload's activity (`power`) | reported | 106.5 mW (57.7 mW macros, 15.9 mW clock) | R28, `make signoff` |
-| router violations after detailed routing (`routing`) | none | 0 left by the last ECO step's route after eight passes, 0 violations, opens and shorts by sign-off's routing check (R27's ECO route: 3) | R28, ECO stage and `make signoff` |
-| LVS (`lvs`) | no open, short or port miss | 7 of 7 items: no short, 0 of 122,012 nets open, every port labelled | R28, `make signoff` |
-| DRC (`drc`) | no violation | pass | R28, `make signoff` |
-| window read path wire | at most 100 um routed | 104.3 um, 3 of 512 over 100 um (100.1, 102.5 and 104.3 um), a listed miss; R23 on the older RTL: 96.0 um, none over | R28, layout check on the final database |
+| SLVT share | at most 32% of cells | 5.2% of 121,622 routed cells (R1: 6.7% placed) | R29, layout check |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the final netlist, and its self-test | R29, `make signoff` |
+| bench on the synthesized and final netlists (`gatesim`) | every run passes from four starts | 22 of 22 (eleven tests on each netlist) | R29, `make signoff` |
+| RTL comparison (`rtl`) | every point proved | 7 of 7 items; the first run on commit f847ff4 failed 528 registers of the right window's storage and readers, which the RTL's declaration change of design review case 3.14 mended without changing the netlist. R23 on the older RTL: 7 of 7 | R29, `make signoff` (R28's second run: the same) |
+| setup and hold at SS, TT and FF, routed, both modes (`slack`) | no negative slack | met: setup +4.0 ps at SS, hold +4.5 ps at FF (R27 before the last ECO step: setup -49.7 ps at SS by the flow's timing; R23 on the older RTL: -4.9 ps and -1.3 ps) | R29, `make signoff` |
+| max slew and capacitance (`electrical`) | within Liberty's and the SDC's limits | 0 pins over 320 ps in both modes: worst 302.5 ps at SS, 299.7 ps at TT, 315.3 ps at FF; no capacitance miss (worst 17.4 of 23.04 fF). R28 before the swap: 1 pin at SS (`place8470/A`, 327.1 ps); R23: 10, 4 and 4 slew pins | R29, `make signoff` |
+| clock pin slew at TT (`clocks`) | at most 60 ps | 48.8 ps, 0 of 19,279 pins over | R29, `make signoff` |
+| port registers against the mean clock arrival (`clocks`) | within 44.45 ps | 34.1 ps at SS, 25.4 ps at TT, 22.6 ps at FF | R29, `make signoff` |
+| static IR drop (`ir`) | 3% per rail | 10.56 mV (1.51%) on VSS, 9.44 mV (1.35%) on VDD | R29, `make signoff` |
+| power at TT with the workload's activity (`power`) | reported | 106.5 mW (57.7 mW macros, 15.9 mW clock) | R29, `make signoff` |
+| router violations after detailed routing (`routing`) | none | 0 left by the last ECO step's route after eight passes, 0 violations, opens and shorts by sign-off's routing check (R27's ECO route: 3) | R28's last ECO step, R29's `make signoff` |
+| LVS (`lvs`) | no open, short or port miss | 7 of 7 items: no short, 0 of 122,012 nets open, every port labelled | R29, `make signoff` |
+| DRC (`drc`) | no violation | pass | R29, `make signoff` |
+| window read path wire | at most 100 um routed | 104.3 um, 3 of 512 over 100 um (100.1, 102.5 and 104.3 um), a listed miss; R23 on the older RTL: 96.0 um, none over | R29, layout check on the final database (R28: the same) |
 
 The design is one level, so sign-off's flat timing of the routed block is its
 only timing, and no separate flat-timing script exists.
@@ -196,24 +195,21 @@ Closed:
   the changed nets routed again, and a retry on DRT-1231 with the named
   pins' nets; then the last ECO step, which takes far buffers out of the
   window regions and routes the markers' nets again
-- timing, routing, LVS and the RTL comparison on the current RTL's layout:
-  R28's second sign-off run passes every check but one slew pin; it
-  meets setup and hold at SS, TT and FF in both modes (+4.0 ps setup at
-  SS, +4.5 ps hold at FF), with 0 router violations, opens and shorts,
-  and passes LVS, DRC, IR drop, the clocks, the final netlist's comparison
-  with the synthesized one and the bench on both netlists
+- the routed ECO's slew misses by threshold voltage swaps that move no
+  wire (`eco-swap`)
+- sign-off of the current RTL's layout: R29's `make signoff` gives SIGNOFF
+  PASS. It meets setup and hold at SS, TT and FF in both modes (+4.0 ps
+  setup at SS, +4.5 ps hold at FF), has no slew or capacitance miss, 0
+  router violations, opens and shorts, and passes LVS, DRC, IR drop, the
+  clocks, the RTL comparison, the final netlist's comparison with the
+  synthesized one and the bench on both netlists
 
 Open (each stands in `signoff/pending` where the `signoff` command judges it):
-- one slew pin at SS on R28's layout, `place8470/A` at 327.1 ps against
-  320 ps, in both modes: a BUFx6f of the placement's repair whose input
-  an AO21x1 drives from 48 um away; no ECO has been run for it
-- 3 of the 512 window read paths of R28's layout run on 100.1 to 104.3 um
-  of routed wire, over the specification's 100 um (a listed miss of the
+- 3 of the 512 window read paths of the signed-off layout (R28's wires)
+  run on 100.1 to 104.3 um of routed wire, over the specification's 100 um (a listed miss of the
   layout check): each passes a placement buffer that drives one
   lead-column bit to 24 loads, whose routed tree reaches the path's load
   after 52 to 53 um of wire
-- the hand-off views in `doc/` come from R28, a layout that is not
-  signed off
 - `flow/eco.tcl` joins the repair's new buffers to the window region of
   their driver even when their loads lie far outside it (the cause of
   R27's slew misses; R23's, behind one BUFx3 on a 139 um net, look the
@@ -235,7 +231,8 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   9,551 s at 14 threads (peak 47.4 GB), the ECO's repair 600 s and its
   route 4 h 0 min at 14 threads with two restarts on DRT-1231 (peak
   47.8 GB), and the last ECO step's route 1 h 59 min at 14 threads (R28,
-  peak 47.8 GB), one of its passes 38 minutes on about one core. The
+  peak 47.8 GB), one of its passes 38 minutes on about one core; R29's
+  threshold voltage swap took 232 s and its `make signoff` 81 min. The
   stages ran as several make commands, so no single `make signoff` from an
   empty build has been timed. Tried without a cure: the global route
   stage's repairs without the resistance-aware reroutes (R11), two
@@ -324,8 +321,8 @@ in 1,295 s beside a sign-off run.
     ln -s /var/cache/caelum/build build   # optional: keep results outside the checkout
     make place THREADS=8                  # synthesis to detailed placement
     make gds views THREADS=8              # clock tree, routing, final views and GDS
-    make gds views ECO=1 ROUTE_THREADS=14 # the same through the routed ECO and its last step
-    make signoff THREADS=8                # everything above, then the whole sign-off
+    make gds views ECO=1 ROUTE_THREADS=14 # the same through the routed ECO, its last step and the swap
+    make signoff THREADS=8                # everything above, then the whole sign-off (ECO=1 ROUTE_THREADS=14 for R29)
     make handoff HANDOFF_RUN=<run>        # hand-off views and manifest in build/caelum_dcf/handoff
     make count12                          # synthesis at 12 taps, for the count
     make cases                            # regenerate tests/cases from the model
@@ -350,6 +347,7 @@ the `ROUTE_THREADS` that built the routed database, or make routes it again
 | routed timing ECO: repair, delay cells, global route | `eco-repair` | `6_eco_grt.odb`, `6_eco_cells.txt` |
 | routed timing ECO: detailed route, fill | `eco` | `6_eco.odb` |
 | last ECO step: the route's markers and far window buffers, route, fill | `eco-clean` | `6_eco_clean.odb` |
+| slew misses at SS: LVT drivers swapped to SLVT, no wire moved | `eco-swap` | `6_eco_swap.odb`, `reports/eco_swap.txt` |
 | final database, netlist, parasitics | `final` | `6_final.odb`, `6_final.v`, `6_final_*.spef` |
 | final timing of both modes | `sta` | `6_final_func.sdc`, `6_final_shift.sdc`, `reports/final_*.txt` |
 | timing models and abstract, one session a corner | `views` | `caelum_dcf_SS.lib`, `caelum_dcf_FF.lib`, `caelum_dcf.lef` |
