@@ -17,23 +17,24 @@ the first of them names the run and the commit. Where a table reads "Not
 measured", the build it was generated from did not hold that view, and the
 reason is given. Figures quoted in the text from an earlier run name that
 run. Runs R1 and R2 come from an older flow than the one in this
-repository; the tables come from run R28, run R26's routed layout after
-the routed timing ECO (run R27) and its last step.
+repository; the tables come from run R29, run R26's routed layout after
+the routed timing ECO (run R27), its last step (run R28) and a threshold
+voltage swap of one cell.
 
 .. include:: integration_figures.rst
    :start-after: .. begin source
    :end-before: .. end source
 
-The design is not signed off (see the section "What is not signed off").
-Run R26 laid out the current RTL, run R27 took it through the routed timing
-ECO, and run R28 through the ECO's last step, whose detailed route left no
-router violation. R28's last sign-off run ended with SIGNOFF OPEN: setup
-and hold are met at every corner in both modes (+4.0 ps of setup at SS,
-+4.5 ps of hold at FF), routing, LVS, DRC, IR drop and the comparison of
-the final netlist with the RTL pass, and one pin misses the slew limit at
-SS by 7.1 ps. (The first run had failed the RTL comparison on the right
-window's storage, whose declaration the RTL then changed without changing
-the netlist.) The tables below come from R28's hand-off build after that
+The design is signed off: run R26 laid out the current RTL, run R27 took
+it through the routed timing ECO, run R28 through the ECO's last step, whose
+detailed route left no router violation, and run R29 swapped the one cell
+that drove a slew miss to its SLVT twin, which moves no wire. R29's sign-off
+run ended with SIGNOFF PASS: setup and hold are met at every corner in both
+modes (+4.0 ps of setup at SS, +4.5 ps of hold at FF), no pin misses the
+slew or capacitance limits, and routing, LVS, DRC, IR drop and the
+comparison of the final netlist with the RTL pass. It is not yet the
+release run (see the section "What stays open"). The tables below come
+from R29's hand-off build after that
 run. The ports, clocks and resets that you
 connect are those of the current RTL.
 
@@ -204,7 +205,7 @@ corner, SRAM clock pins left out.
 For comparison, sign-off of run R2 (an older flow, with R1's clock tree) read
 618.9 ps of clock latency at SS with 86.2 ps of skew, and held the port
 registers within 37.6 ps of the mean arrival at SS, 32.6 ps at TT and
-29.5 ps at FF, against 44.45 ps (5% of the period). R28's sign-off run held
+29.5 ps at FF, against 44.45 ps (5% of the period). R29's sign-off run held
 them within 34.1 ps at SS, 25.4 ps at TT and 22.6 ps at FF.
 
 Scan chains
@@ -314,8 +315,8 @@ lengthen.
    :end-before: .. end window
 
 The specification allows at most 100 um of routed wire on any read path.
-On run R28's routed layout the longest of the 512 paths runs on 104.3 um of
-routed wire, and 3 are over 100 um (100.1, 102.5 and 104.3 um): each passes
+On run R29's routed layout (R28's wires) the longest of the 512 paths runs
+on 104.3 um of routed wire, and 3 are over 100 um (100.1, 102.5 and 104.3 um): each passes
 a placement buffer that drives one lead-column bit of the right window to
 24 loads, whose routed tree reaches the path's load after 52 to 53 um of
 wire. This miss is open. On the RTL before commit a8092f7, run R23's routed
@@ -349,17 +350,18 @@ are the drop figures that include them.
 
 Run R2 (an older flow) read 109.6 mW at TT with the workload's activity, of
 which 57.7 mW were in the macros and 17.4 mW in the clock, and a static IR
-drop of 10.6 mV (1.52%) on the worst rail against 3%. R28's sign-off run
+drop of 10.6 mV (1.52%) on the worst rail against 3%. R29's sign-off run
 read 106.5 mW (57.7 mW in the macros, 15.9 mW in the clock) and 10.56 mV
 (1.51%) on VSS, 9.44 mV (1.35%) on VDD. The drop in your grid
 adds to the block's own, so your share of the supply's drop budget is what
 the block leaves.
 
-What is not signed off
-======================
+What stays open
+===============
 
-The block is not signed off. Each item below stands in the project's pending
-list with its best figure and cause.
+Each item below stands in the project's pending list with its best figure
+and cause. The layout is signed off, but not by the from-empty run that
+release 1.0 needs.
 
 .. include:: integration_figures.rst
    :start-after: .. begin pending
