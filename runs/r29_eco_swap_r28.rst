@@ -65,7 +65,9 @@ through the swapped cell at SS:
         287.0   36.5 1126.7 ^ place8470/A (BUFx6f_ASAP7_75t_L)
                      179.4   slack (MET)
 
-so ``place8470/A`` went from 327.1 ps to 287.0 ps against 320 ps.
+so ``place8470/A`` went from 327.1 ps to 287.0 ps against 320 ps. (The
+message of commit b36d82b gives 271.6 ps for the pin; that is the
+driver's output slew, and the pin reads 287.0 ps.)
 
 The stage's guard on a bad input
 ================================
