@@ -33,6 +33,7 @@ ECO_INPUTS := flow/eco.tcl flow/hold_chains.tcl $(FLOW_COMMON) $(DESIGN_DIR)/6_r
 ECO_ROUTE_INPUTS := flow/eco_route.sh flow/eco_pins.txt flow/eco_check.tcl flow/eco_route.tcl flow/settings.tcl $(DESIGN_DIR)/6_eco_grt.odb $(DESIGN_DIR)/6_eco_cells.txt
 ECO_CLEAN_INPUTS := flow/eco_clean.tcl flow/eco_clean_pins.txt flow/settings.tcl $(DESIGN_DIR)/6_eco.odb $(DESIGN_DIR)/reports/eco_drc.rpt \
   $(DESIGN_DIR)/6_eco_cells.txt $(DESIGN_DIR)/6_eco_pins.txt
+ECO_PATHS_INPUTS := flow/eco_paths.tcl flow/eco_paths_nets.txt flow/settings.tcl $(DESIGN_DIR)/6_eco_swap.odb
 ECO_SWAP_INPUTS := flow/eco_swap.tcl flow/settings.tcl flow/checks.tcl constraints/func.sdc $(DESIGN_DIR)/6_eco_clean.odb
 # The final stage takes the ECO's database only with ECO=1
 ECO ?= 0
@@ -73,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts global-route route eco-repair eco eco-clean eco-swap final sta views gds count12 cases test clean check-floorplan \
+.PHONY: synth floorplan pdn place cts global-route route eco-repair eco eco-clean eco-swap eco-paths final sta views gds count12 cases test clean check-floorplan \
   check-floorplan-selftest check-final picture routed-picture early signoff-function reset-x model-test \
   scan-shift scan-shift-selftest signoff ci place-legal ci-place-checks ci-grid-VDD ci-grid-VSS ci-early ci-floorplan
 
@@ -143,6 +144,12 @@ eco-swap: eco-clean
 	$(call run_stage,$(DESIGN_DIR)/6_eco_swap.odb,$(ECO_SWAP_INPUTS),,$(DESIGN_DIR)/6_eco_swap.log,\
 	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco_swap.tcl)
 	@cat $(DESIGN_DIR)/reports/eco_swap.txt
+
+# Window read paths over the wire limit: listed buffers' fan-out split in
+# two, routed again (a trial stage; the final stage does not take it yet)
+eco-paths: eco-swap
+	$(call run_stage,$(DESIGN_DIR)/6_eco_paths.odb,$(ECO_PATHS_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS),$(DESIGN_DIR)/6_eco_paths.log,\
+	  DESIGN_DIR=$(DESIGN_DIR) THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/eco_paths.tcl)
 
 # Final database, netlist and parasitics
 final: $(if $(filter 1,$(ECO)),eco-swap,route)

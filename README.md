@@ -313,8 +313,9 @@ synthesis when Yosys ran away (see the open items), which `flow/synth.sh`
 now meets with a memory cap and a second attempt. On a clean clone of commit 529dfde,
 `.ci/run` passed with a cleared environment and an empty HOME in 789 s on
 an otherwise idle machine, on a clean clone of commit 79fc675 in 738 s
-beside a placement run at 8 threads, and on a clean clone of commit 4cf5ad6
-in 1,295 s beside a sign-off run.
+beside a placement run at 8 threads, on a clean clone of commit 4cf5ad6
+in 1,295 s beside a sign-off run, and on a clean clone of commit b58cd02
+(R29's records) in 656 s on an otherwise idle machine.
 
 ## Building
 
