@@ -451,3 +451,15 @@ SIGNOFF_ARGS=--record``) and holds the figures of the last recorded run.
      - 0 by sign-off (R28's wires)
      - 121,622 cells (17,254 um2)
      - ``r29_eco_swap_r28.rst``
+   * - X5
+     - 0c6d939
+     - R29's database through the trial stage ``eco-paths`` (fan-out of two
+       window buffers split, route again), final stage and timing outside
+       the build, layout check; not signed off
+     - +3.9 (routed, flow)
+     - 0.0
+     - +4.5 (FF, flow)
+     - none
+     - 0 left by the router
+     - 121,624 cells
+     - ``x5_fanout_split.rst``

@@ -209,7 +209,10 @@ Open (each stands in `signoff/pending` where the `signoff` command judges it):
   run on 100.1 to 104.3 um of routed wire, over the specification's 100 um (a listed miss of the
   layout check): each passes a placement buffer that drives one
   lead-column bit to 24 loads, whose routed tree reaches the path's load
-  after 52 to 53 um of wire
+  after 52 to 53 um of wire. Trial X5 (`runs/x5_fanout_split.rst`, stage
+  `eco-paths`, not taken by the final stage) split those two buffers'
+  fan-out and routed again to 0 violations in 2 h 55 min: 2 paths stay
+  over, at 102.5 and 100.7 um, not yet traced
 - `flow/eco.tcl` joins the repair's new buffers to the window region of
   their driver even when their loads lie far outside it (the cause of
   R27's slew misses; R23's, behind one BUFx3 on a 139 um net, look the
