@@ -318,7 +318,9 @@ now meets with a memory cap and a second attempt. On a clean clone of commit 529
 an otherwise idle machine, on a clean clone of commit 79fc675 in 738 s
 beside a placement run at 8 threads, on a clean clone of commit 4cf5ad6
 in 1,295 s beside a sign-off run, and on a clean clone of commit b58cd02
-(R29's records) in 656 s on an otherwise idle machine.
+(R29's records) in 656 s on an otherwise idle machine, and on a clean
+clone of commit 0c6d939 (the trial stage added) in 759 s beside a timing
+run.
 
 ## Building
 
